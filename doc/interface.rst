@@ -59,7 +59,7 @@ Ports
      - out
      - 1
      - core
-     - 1 from reset until the first configuration beat is accepted
+     - 1 from reset until the first valid configuration beat is accepted
    * - ``host_error``
      - out
      - 1
@@ -177,7 +177,7 @@ codeword of its geometry, whichever comes first.
 - A long page is complete at beat 128 x *codewords* and is encoded. The beats after it, up
   to and including the next beat with ``host_tlast``, are accepted and discarded, and
   ``host_error`` pulses once.
-- After reset, and until the first configuration beat is accepted, ``host_restart`` is 1
+- After reset, and until the first valid configuration beat is accepted, ``host_restart`` is 1
   and every data beat is accepted and discarded. The write path resends its pages from a
   configuration beat when it sees ``host_restart``.
 

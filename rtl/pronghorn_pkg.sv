@@ -32,9 +32,9 @@ package pronghorn_pkg;
   typedef logic [3:0] strength_t;
   typedef strength_t profile_t [ROWS];
 
-  localparam profile_t PROFILE_0 = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 3, 4};
-  localparam profile_t PROFILE_1 = '{1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 3, 3, 4, 4, 5};
-  localparam profile_t PROFILE_2 = '{2, 2, 2, 2, 3, 3, 3, 3, 3, 4, 4, 4, 4, 5, 5, 5, 6, 7};
+  localparam profile_t PROFILE_0 = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 2, 3, 3, 4, 4};
+  localparam profile_t PROFILE_1 = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 3, 4, 5, 5};
+  localparam profile_t PROFILE_2 = '{1, 1, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 4, 5, 6, 6};
   localparam profile_t PROFILE_3 = '{1, 2, 3, 4, 5, 6, 7, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8};
 
   function automatic strength_t profile_strength(input logic [1:0] profile, input int row);
