@@ -191,8 +191,8 @@ Page buffers and encoding
 Two page buffers are filled in turn. A complete page is encoded codeword by codeword, in
 order, once the other page has finished encoding. ``host_encoding`` is 1 from the cycle
 after encoding of a page starts to the cycle in which its last codeword is encoded, and
-is 0 when no page is being encoded. A buffer is free again when both channels have sent
-all of its codewords. With both channels always ready, the sustained host rate is set by
+is 0 when no page is being encoded. A buffer is free again when both channels have read
+all of its codewords into their output FIFOs. With both channels always ready, the sustained host rate is set by
 the channels, and the encoder needs at most 768 / ``ROW_LANES`` core cycles of
 ``host_encoding`` for each codeword (192 at four lanes).
 
@@ -232,13 +232,14 @@ Resets
 
 ``core_rst_n`` and ``ch_rst_n`` are asynchronous, active low, and each resets the whole
 block, so that the two domains are never out of step. Both clocks must run during reset,
-and a reset pulse must last at least four ``ch_clk`` cycles.
+and a reset pulse must last at least eight ``ch_clk`` cycles.
 
 On assertion of either reset input:
 
 1. Each domain closes its ports at a clock edge, from flip-flops: ``host_tready`` is 0 from
    the third rising edge of ``core_clk`` after the reset input falls, and ``ch0_tvalid``
-   and ``ch1_tvalid`` are 0 from the third rising edge of ``ch_clk``. A transfer
+   and ``ch1_tvalid`` are 0 from the third rising edge of ``ch_clk`` (one edge later
+   where the input falls within a flip-flop's setup time before an edge). A transfer
    completed before then is an ordinary transfer.
 2. Each domain's logic enters reset only once both domains have closed their ports, so no
    port accepts or offers a transfer while the logic behind it is in reset.

@@ -1,0 +1,179 @@
+Clocks, resets and modes
+========================
+
+The block has two clocks with no fixed phase relation. Everything from the host stream to
+the write side of the channel FIFOs runs on ``core_clk``. The read side of the two channel
+FIFOs and the channel port registers run on ``ch_clk``. The only signals that cross
+between them are the FIFO pointers and words, and the reset sequence flags.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Clock
+     - Period
+     - Uncertainty (setup / hold)
+     - Domain
+   * - ``core_clk``
+     - 943 ps
+     - 28 / 8 ps
+     - Ingest, page control, lanes, RS encoders, packer, output readers, FIFO write side
+   * - ``ch_clk``
+     - 2.222 ns
+     - 67 / 8 ps
+     - FIFO read side, skid buffers and channel output registers (``ch0_*``, ``ch1_*``)
+
+Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper. Each one opens while its
+enable is 1, while its domain's logic reset is asserted (so that gated registers see the
+synchronous reset) and while its test enable is 1. On the output side the gates sit on
+the FIFO storage and write pointer, the readers' reorder slots, the packer's row queue and
+the channel output and skid registers.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 62
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - Both clocks at their functional periods. Resets pass through the synchronizers and
+       the sequence below.
+   * - shift
+     - 1
+     - 1
+     - Both clocks at 10 ns. ``core_reset_n`` and ``ch_reset_n`` follow ``core_rst_n`` and
+       ``ch_rst_n`` directly, both port enables are 1, and every clock gate is open.
+
+The synchronizer registers (``first_stage`` and ``second_stage`` in ``sync_cell``) are kept
+out of the scan chains by name. They still clock in shift mode but feed no chain.
+
+Resets
+------
+
+``core_rst_n`` and ``ch_rst_n`` are asynchronous and each one resets the whole block. Each
+raw input reaches only two-flop synchronizers, one in each domain, so both domains see
+both inputs. All flip-flops behind them use synchronous reset from ``core_reset_n`` or
+``ch_reset_n``, which come from flip-flops in ``reset_control``.
+
+Each domain runs the same three-step sequence:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Step
+     - Flops
+     - Meaning
+   * - running
+     - closed = 0, hold = 0
+     - Port enable is 1 while both synchronized inputs are high.
+   * - closing
+     - closed = 1, hold = 0
+     - The domain's port flops are 0. Waits for the other domain's closed flag.
+   * - held
+     - closed = 1, hold = 1
+     - Logic reset asserted. Waits for both inputs high and for the other domain to
+       have been held.
+
+Assertion
+~~~~~~~~~
+
+Edges are counted from the first edge of each clock that samples the low input.
+
+1. Edges 1 and 2 pass the input through the domain's synchronizer. After edge 2 the port
+   enable (``core_port_open`` or ``ch_port_open``) is 0.
+2. At edge 3 the port flops load 0: ``host_tready`` in the core domain, ``ch0_tvalid`` and
+   ``ch1_tvalid`` in the channel domain. Each of these ANDs the port enable into its own
+   next-state logic, so a transfer at edges 1 and 2 is an ordinary transfer. The closed
+   flag is set at the same edge.
+3. The closed flag crosses to the other domain through a synchronizer.
+4. Once a domain has both closed flags, it sets hold, and its reset output goes low. Its
+   logic takes the reset at the following edge, where the held flag is also set.
+
+With both clocks at their functional periods, the core logic takes its reset at core edge
+8 to 12 and the channel logic at channel edge 5 to 6. Both ports are closed by then, and
+neither domain's logic is in reset while its own port is open.
+
+Release
+~~~~~~~
+
+1. Edges 1 and 2 after both inputs are high pass them through the synchronizer.
+2. At edge 3 a domain that has seen the other domain's held flag during this reset clears
+   closed and hold. Its reset output and its port enable go high together.
+3. From edge 4 the logic runs, and its port flops can be 1 in the first cycle after the
+   logic leaves reset.
+
+A domain that has not yet seen the other domain held waits for it. This happens only
+after a short pulse, and it keeps a domain from running while the other still holds
+stale FIFO pointers. With the shortest allowed pulse (four ``ch_clk`` cycles) the core
+logic runs again by core edge 7 and the channel logic by channel edge 4 after the rise,
+within the eight cycles that the interface allows.
+
+Each domain keeps the fact that the other was held in a flag of its own
+(``core_remote_seen``, ``ch_remote_seen``) until it leaves the held step. The other domain
+may leave first and drop its held flag before this domain sees its inputs high.
+
+The sequence flops have no reset. With a reset input low, every state leads to the held
+step, so the first reset after power-up sets them. That first reset must last at least
+eight ``ch_clk`` cycles, so that both domains reach the held step before either can leave
+it. A pulse shorter than four ``ch_clk`` cycles may be seen by one domain only, which then
+waits in the closing step until the next reset.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Signal
+     - Direction
+     - Why it is safe
+   * - ``core_rst_n``, ``ch_rst_n``
+     - pin to both
+     - Each bit enters its own synchronizer first stage (``u_core_inputs``,
+       ``u_ch_inputs``). The minimum pulse of four ``ch_clk`` cycles is seen by both.
+   * - closed and held flags
+     - core to ch, ch to core
+     - Single-bit levels from flip-flops into synchronizers (``u_core_remote``,
+       ``u_ch_remote``). Each is held until the other domain has acted on it.
+   * - FIFO write pointer
+     - core to ch
+     - Gray-coded and registered before its synchronizer (``u_write_gray_sync``), so
+       one bit changes a write.
+   * - FIFO read pointer
+     - ch to core
+     - Gray-coded and registered before ``u_read_gray_sync``.
+   * - FIFO words
+     - core to ch
+     - Written at the core edge that advances the write pointer, and used by the read
+       side no earlier than two ``ch_clk`` edges later, through a multiplexer selected by
+       the read pointer.
+
+Constraints
+~~~~~~~~~~~
+
+Every crossing above gets ``set_max_delay`` of 0.943 ns and ``set_false_path -hold``. The
+pointer bound keeps a pointer's skew below one period of the faster clock. The FIFO words
+must settle within about 4.4 ns (two ``ch_clk`` periods), so the same bound is loose for
+them. No other path between the two clocks exists.
+
+FIFO reset safety
+~~~~~~~~~~~~~~~~~
+
+The held flag is set at the edge where the logic takes its reset, which is also the edge
+where the FIFO pointers of that domain return to 0. The other domain samples the flag and
+the pointer through synchronizers of the same length, and it leaves reset at least one
+edge after seeing the flag. So each side reads a zero pointer from the other before it
+runs. The write side's clock gates open during reset, so a gate that was closed by a
+stalled channel cannot keep a stale write pointer.
