@@ -23,6 +23,7 @@ die area sets the density.
    floorplan
    flow
    verification
+   checks
    integration
    design_review
 

@@ -61,8 +61,18 @@ module channel_port (
     .gated_clk   (skid_clk)
   );
 
+  // The flags are reset so that no control output is unknown after reset; the data
+  // word needs none.
   always_ff @(posedge out_clk) begin
-    out_word <= skid_valid ? skid_word : fifo_data;
+    out_word[63:0] <= skid_valid ? skid_word[63:0] : fifo_data[63:0];
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!reset_n) begin
+      out_word[65:64] <= 2'b00;
+    end else begin
+      out_word[65:64] <= skid_valid ? skid_word[65:64] : fifo_data[65:64];
+    end
   end
 
   always_ff @(posedge skid_clk) begin

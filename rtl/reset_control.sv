@@ -44,21 +44,18 @@ module reset_control (
 
   assign core_inputs_high = &core_inputs;
 
-  // The sequence flops carry no reset of their own. From any state they reach the
-  // close step while a reset input is low.
+  // The sequence flops carry no reset of their own. A low reset input sets the close
+  // step directly, and the hold step is an OR into a known value, so even an unknown
+  // start settles while a reset input is low.
   always_ff @(posedge core_clk) begin
-    if (!core_closed) begin
-      core_hold <= 1'b0;
-      if (!core_inputs_high) begin
-        core_closed <= 1'b1;
-      end
-    end else if (!core_hold) begin
-      if (core_remote[0]) begin
-        core_hold <= 1'b1;
-      end
-    end else if (core_inputs_high && (core_remote_seen || core_remote[1])) begin
+    if (!core_inputs_high) begin
+      core_closed <= 1'b1;
+      core_hold <= core_closed & (core_hold | core_remote[0]);
+    end else if (core_closed && core_hold && (core_remote_seen || core_remote[1])) begin
       core_closed <= 1'b0;
       core_hold <= 1'b0;
+    end else begin
+      core_hold <= core_closed & (core_hold | core_remote[0]);
     end
   end
 
@@ -83,18 +80,14 @@ module reset_control (
   assign ch_inputs_high = &ch_inputs;
 
   always_ff @(posedge ch_clk) begin
-    if (!ch_closed) begin
-      ch_hold <= 1'b0;
-      if (!ch_inputs_high) begin
-        ch_closed <= 1'b1;
-      end
-    end else if (!ch_hold) begin
-      if (ch_remote[0]) begin
-        ch_hold <= 1'b1;
-      end
-    end else if (ch_inputs_high && (ch_remote_seen || ch_remote[1])) begin
+    if (!ch_inputs_high) begin
+      ch_closed <= 1'b1;
+      ch_hold <= ch_closed & (ch_hold | ch_remote[0]);
+    end else if (ch_closed && ch_hold && (ch_remote_seen || ch_remote[1])) begin
       ch_closed <= 1'b0;
       ch_hold <= 1'b0;
+    end else begin
+      ch_hold <= ch_closed & (ch_hold | ch_remote[0]);
     end
   end
 
