@@ -122,9 +122,13 @@ module redundancy_packer (
     end
   end
 
-  // Bits above the last parity bit of a row are 0, so appending is an OR.
+  // Bits above the last parity bit of a row are 0, so appending is an OR. The
+  // accumulator is cleared in reset because a reset in mid-codeword leaves bits above
+  // the cleared fill count.
   always_ff @(posedge clk) begin
-    if (write || append) begin
+    if (!reset_n) begin
+      accumulator <= '0;
+    end else if (write || append) begin
       accumulator <= (write ? {64'd0, accumulator[143:64]} : accumulator) | (append ? appended : 144'd0);
     end
   end
