@@ -101,9 +101,12 @@ A second review of the plan raised R12 to R15.
      - The lane's done register feeds the RS encoder directly, the forced syndrome leaves
        the top from its select register, and the lane folds it in within two registered
        cycles. The count is written out in the pipeline chapter.
-     - RTL assertion that each stage's first redundancy row is done within seven cycles
-       of the release of its last information row, exercised by profile 3 (a strength
-       step at every stage); the schedule model at 3 to 6 lanes.
+     - The chain is four cycles when the row waits only on its forced syndrome: two in
+       the top, checked by the RTL assertion ``stage_turnaround`` in every bench run and
+       profile (profile 3 has a strength step at every stage), and two in the lane,
+       measured by the lane's unit bench for every strength. A row that is still in its
+       own data-only finish when its stage completes is late for its own reasons; the
+       pipeline chapter lists those cases, and the schedule model covers 3 to 6 lanes.
    * - R11
      - Applying the 1.6 ratio to the core and adding an even margin gives a die of
        1.573:1.
