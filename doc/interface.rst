@@ -59,7 +59,8 @@ Ports
      - out
      - 1
      - core
-     - 1 from reset until the first valid configuration beat is accepted
+     - 1 from reset until the cycle after the first valid configuration beat is
+       accepted
    * - ``host_error``
      - out
      - 1

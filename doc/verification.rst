@@ -1,0 +1,359 @@
+Verification
+============
+
+The top-level testbench (``pronghorn_ecc_tb``) checks the block at its ports only. It was
+written from the interface chapter and the reference model, without reference to the
+RTL. It drives the host stream and both channel ``tready`` inputs, and compares every
+channel word with an expectation built from the same page data and the model's
+redundancy. The design stands once as ``dut`` with ``ROW_LANES`` at its default, and the
+bench neither reaches inside it nor writes files.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``tb/pronghorn_ecc_tb.sv``
+     - Clocks, resets, the host driver and the seven runs
+   * - ``tb/host_checker.sv``
+     - A model of the ingest rules (configuration beats, pages, short and long pages,
+       restart), checks of ``host_tready``, ``host_restart``, ``host_error`` and
+       ``host_encoding``, and the list of completed pages
+   * - ``tb/channel_checker.sv``
+     - One per channel: drives ``chN_tready`` and checks every word taken
+   * - ``tb/reset_watch.sv``
+     - Counts edges after a reset falls, checks that the ports close, and checks that
+       ``host_tready`` and ``chN_tvalid`` change only at clock edges
+   * - ``tb/bench_pkg.sv``
+     - The page data generator and the redundancy word count
+   * - ``tb/gen_vectors.py``
+     - Writes ``tb/vectors/`` from ``tests/cases/pages.csv`` with the reference model
+
+Page data and expectations
+--------------------------
+
+Every page that the bench sends is a numbered entry of ``tests/cases/pages.csv`` with a
+profile and a codeword count. Word *k* (0 to 255) of codeword *c* of page *n* is the
+(*k* + 1)th output of xorshift64 (shifts 13, 7 and 17), seeded with
+splitmix64(16 *n* + *c*) with bit 0 set. The SystemVerilog and Python versions are
+identical, so the vector files hold only the redundancy words. ``tb/vectors/pages.hex``
+gives each page's profile, codeword count, redundancy word count and first line in
+``tb/vectors/redundancy.hex``.
+
+The generator takes the redundancy from ``encode_codeword`` and also runs each page
+through the stream model (``pronghorn.encoder``), so that the framing that the bench
+assumes (channel *c* mod 2, ``tuser`` on word 0, ``tlast`` on the last redundancy word)
+is the model's own. ``python3 tb/gen_vectors.py --check`` rebuilds the files in memory
+and fails on any difference. The bench fails at the first codeword of a page whose
+redundancy word count in the vectors differs from the one computed from
+``pronghorn_pkg``, which catches vectors left stale by a change of profile.
+
+Beats that belong to no entry (page 255 in the bench) are used for data that must be
+discarded. If the ingest model says that such beats, or beats out of order, form a
+complete page, the bench stops with a ``bench:`` message, because it cannot predict that
+page.
+
+Driving and sampling
+--------------------
+
+Host inputs and ``chN_tready`` change 100 ps after a rising edge of their clock. Outputs
+are sampled at the falling edge, where they hold what the last rising edge gave them. A
+handshake seen there completes at the next rising edge. This avoids any race between the
+bench and the design at the clock edge, in RTL and in zero-delay netlists.
+
+Nothing is judged before the first reset has acted, because gate-level runs start from
+random states. Every run starts with both resets low for eight ``ch_clk`` cycles.
+
+Checks
+------
+
+These hold in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port
+     - Rule checked
+   * - Channel words
+     - Data, ``tuser`` on word 0 only, ``tlast`` on word 255 + *R* only, codewords in page
+       order and codeword order on channel *c* mod 2. No word is taken while no codeword
+       is outstanding.
+   * - Channel stall
+     - While ``chN_tvalid`` is 1 and ``chN_tready`` is 0, ``tvalid`` stays 1 and
+       ``tdata``, ``tuser`` and ``tlast`` hold, except across the closing of the port by
+       a reset.
+   * - Reset closing
+     - From the third rising edge after either reset input falls until both are high
+       again, ``host_tready`` is 0 on ``core_clk`` and ``ch0_tvalid`` and ``ch1_tvalid``
+       are 0 on ``ch_clk``. Transfers before then are checked as ordinary transfers.
+   * - Edges
+     - ``host_tready``, ``ch0_tvalid`` and ``ch1_tvalid`` change only at a rising edge of
+       their own clock.
+   * - After reset
+     - The first word on each channel starts a codeword (``tuser`` = 1) of a page sent
+       after the reset. Everything queued before the reset is dropped when the channel
+       port closes.
+   * - ``host_tready``
+     - 1 while a page is being filled, while the tail of a long page is discarded, and
+       while data beats are discarded after reset, from the ninth core edge after both
+       reset inputs are high.
+   * - ``host_restart``
+     - 1 from the ninth core edge after release until the edge that takes the first valid
+       configuration beat, 0 from the edge after that, and 0 at every other time outside
+       a reset.
+   * - ``host_error``
+     - Never 1 for two cycles in a row. Pulses are counted and compared with the errors
+       sent (one per short page, long page and invalid configuration beat) after 32 quiet
+       core cycles. A pulse beyond the errors sent fails at once.
+   * - ``host_encoding``
+     - 0 until a page is complete after reset, and 0 once every page sent has left
+       both channels.
+   * - Page buffers
+     - ``host_tready`` is 1 once every page has left both channels.
+
+We allow ``host_restart`` to stay 1 for one cycle after the edge that takes the
+configuration beat, because the ingest registers each beat before decoding it. The
+interface says only that ``host_restart`` is 1 "until the first configuration beat is
+accepted".
+
+Runs
+----
+
+The harness adds ``+period_ns=0.943`` to each entry. ``ch_clk`` runs at 2.222 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Run
+     - Drives
+     - Checks beyond the common ones
+   * - ``+test=workload``
+     - Pages 0 to 2, each eight codewords of profile 3 (the longest encode), at the full
+       host rate with both channels always ready
+     - ``FIGURE codeword_cycles``, ``FIGURE row_lanes`` and
+       ``FIGURE channel_idle_cycles``. The cycles of ``host_encoding`` per codeword must
+       lie between 256 / ``ROW_LANES`` (the lanes' read time) and 768 / ``ROW_LANES``,
+       and the channels must never idle between their first and last word.
+   * - ``+test=profiles``
+     - One page of each profile (0 to 3, with 2, 1, 3 and 2 codewords), each sent and
+       drained alone
+     - Each page's ``host_encoding`` cycles within the same bounds, and the block quiet
+       after each page
+   * - ``+test=back_to_back``
+     - Five pages at the full host rate, profiles 2, 0, 3, 1, 2 and 5, 1, 6, 2, 3
+       codewords, each configuration beat directly after the previous page
+     - The bench confirms that earlier pages are still outstanding when each
+       configuration beat is taken
+   * - ``+test=backpressure``
+     - Channel 0 held at ``tready`` = 0 through two pages of two codewords, then released
+       into random ``tready``. The same for channel 1. Then two pages with long random
+       stalls on both channels and 20% gaps in the host stream.
+     - The free channel sends its codewords of both pages while the other is held, and
+       ``host_tready`` is 0 after 300 further cycles with both buffers waiting
+   * - ``+test=reset_core``
+     - ``core_rst_n`` alone, twice. First in mid-page with both channels running, falling
+       5 ps before a ``core_clk`` edge, for six ``ch_clk`` cycles, with a configuration
+       beat already valid as the reset ends. Then with channel 0 held for 300 cycles so
+       that its FIFO is full, falling 5 ps before a ``ch_clk`` edge, for ten cycles, with
+       data beats valid as the reset ends and the configuration beat after them.
+     - A page after each reset is encoded and sent. The configuration beat waiting at
+       release clears ``host_restart``. The data beats leave ``host_restart`` at 1 and
+       pulse no ``host_error``.
+   * - ``+test=reset_channel``
+     - ``ch_rst_n`` alone, twice. First with channel 1 held and its FIFO full, 5 ps before
+       a ``ch_clk`` edge, for eight cycles, configuration beat waiting. Then in mid-page
+       with both channels running, 5 ps before a ``core_clk`` edge, for the shortest
+       allowed pulse of four cycles, data beats waiting. Last, ``ch_rst_n`` in mid-page
+       with ``core_rst_n`` falling two cycles later and rising eight cycles after
+       ``ch_rst_n``.
+     - As for ``reset_core``. With overlapping resets the ports stay closed until the
+       last input rises.
+   * - ``+test=host_errors``
+     - Data before the first configuration beat, a configuration beat with ``tlast`` = 1
+       in mid-page, configuration beats with codeword counts 0, 9 and 15, a short page of
+       300 beats at seven codewords, a page of one beat, and a long page of one codeword
+       and nine extra beats, each followed by a good page
+     - ``host_error`` counts after each group. The mid-page and invalid configuration
+       beats must leave the page being filled and the pending configuration unchanged,
+       which the redundancy of the following pages shows. Two short pages in a row must
+       free their buffers, or the next pages stall.
+
+The runs cover the review findings as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Finding
+     - Runs
+     - How
+   * - R2
+     - ``back_to_back``
+     - Alternating profiles and geometries, every codeword compared
+   * - R3
+     - ``reset_core``, ``reset_channel``
+     - Each reset alone with one channel held and its FIFO full, first word after
+       release checked
+   * - R7
+     - ``workload``
+     - Channel idle count over three pages with both channels ready
+   * - R8, R13
+     - ``reset_core``, ``reset_channel``
+     - Each reset 5 ps before an edge of its own clock and of the other clock, closing
+       and edge rules
+   * - R12
+     - ``reset_core``, ``reset_channel``
+     - Resend after reset from a configuration beat, ``tuser`` on the first word
+   * - R1, R6, R10, R14
+     - every run
+     - The bench cannot see lane reads, row release or stage timing. These rest on the
+       RTL's own assertions, which fail a run when they fire. Every run uses profile 3,
+       which has a strength step at every stage, and ``profiles`` and ``back_to_back``
+       use all four profiles.
+
+Not checked
+-----------
+
+- Latencies that the interface leaves open, for example how soon ``host_error`` pulses
+  after the beat that caused it. Counts are compared after 32 quiet cycles.
+- The ports between the release of the reset inputs and the ninth edge after it. The
+  interface lets each domain leave reset at any of its first eight edges.
+- An invalid configuration beat while ``host_restart`` is 1. The interface does not say
+  whether it clears ``host_restart``, and the bench stops if a run sends one.
+- A configuration beat inside the discarded tail of a long page.
+- ``tdata``, ``tuser`` and ``tlast`` while ``tvalid`` is 0, and ``scan_out``.
+- Scan test (``test_mode`` and ``scan_en`` are held at 0) and unknown values after
+  reset, which other simulations cover.
+- A page of seven codewords. Geometry 7 is configured only for a short page.
+
+Checking the checks
+-------------------
+
+Each check was seen to fail on a bad input. A scratch wrapper, not kept in the
+repository, was placed between the bench and the design and changed one port behaviour
+at a time. Every
+fault below failed at least one run, and with no fault every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault
+     - First message
+     - Runs that failed
+   * - One data bit of channel 0 word 300
+     - ``tdata``
+     - all seven
+   * - One bit of a channel 1 redundancy word
+     - ``tdata``
+     - all seven
+   * - ``ch1_tuser`` on a redundancy word
+     - ``tuser``
+     - all seven
+   * - ``ch0_tlast`` on word 255
+     - ``tlast``
+     - all seven
+   * - Channel 0 word changed during a stall
+     - word changed while stalled
+     - backpressure, reset_core
+   * - ``ch1_tvalid`` dropped during a stall
+     - ``tvalid`` fell
+     - backpressure, reset_channel
+   * - One idle cycle on channel 0
+     - channel idle
+     - workload
+   * - Channel 1 waits while channel 0 is stalled
+     - channel 1 stopped
+     - backpressure, reset_core
+   * - An old word on channel 1 after a reset
+     - no codeword outstanding
+     - reset_core, reset_channel
+   * - ``host_error`` stuck at 0, or one extra pulse
+     - error count
+     - host_errors, or all seven
+   * - ``host_restart`` stuck at 0 or at 1
+     - ``host_restart``
+     - all seven
+   * - ``host_encoding`` stuck at 0, or at 1
+     - ``host_encoding``
+     - workload and profiles, or all seven
+   * - ``host_tready`` open in reset, 200 ps late, or 0 for a cycle in mid-page
+     - closing, edge, or page fill
+     - all seven, all seven, four runs
+   * - ``ch0_tvalid`` high in reset
+     - closing
+     - all seven
+   * - Profile or codeword count of a configuration beat altered at the input
+     - ``tdata``, or error count
+     - four runs, or all seven
+
+``gen_vectors.py --check`` failed on a copy of the vectors with one changed digit, and the
+bench failed on a page table with a wrong redundancy word count.
+
+Running
+-------
+
+The sign-off harness builds the bench with Verilator (``--binary --timing``) from every
+RTL file, the bench files and the kit's SRAM and clock-gate models, and runs each entry
+from the repository root. It reads the vectors from ``tb/vectors``, which must be
+regenerated with ``python3 tb/gen_vectors.py`` after any change to
+``tests/cases/pages.csv``, the profiles or the reference model.
+
+Results
+-------
+
+All seven runs passed on the RTL in the tree when this chapter was written, in 0.67 s
+of simulation in all under the harness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Run
+     - Simulated
+     - Wall
+     - Figures and counts
+   * - ``workload``
+     - 9 us
+     - 0.12 s
+     - ``codeword_cycles`` 111, ``row_lanes`` 4 (444 against 768),
+       ``channel_idle_cycles`` 0, 24 codewords
+   * - ``profiles``
+     - 5 us
+     - 0.08 s
+     - 8 codewords
+   * - ``back_to_back``
+     - 7 us
+     - 0.12 s
+     - 17 codewords
+   * - ``backpressure``
+     - 15 us
+     - 0.2 s
+     - 16 codewords
+   * - ``reset_core``
+     - 5 us
+     - 0.09 s
+     - 2 resets, 16 codewords queued
+   * - ``reset_channel``
+     - 6 us
+     - 0.1 s
+     - 3 resets, 22 codewords queued
+   * - ``host_errors``
+     - 5 us
+     - 0.07 s
+     - 6 ``host_error`` pulses, 8 codewords
+
+The harness's coverage check on these runs gave 99.3% of lines and 98.4% of branches.
+The uncovered points are default case items, the scan-mode reset bypass and the forced
+zero of a stage without information rows, which no built-in profile has (every profile
+starts with strength 1). The mutant check caught 25 of 30 mutants against a bar of 26,
+and 19 of 20 control mutants. Three survivors lie in that forced-zero logic, one in the
+reset hand-over between the domains, one in a clock gate's scan enable and one in a
+lane's ``done_strength``. Seven further reset and stall sequences did not catch any of
+them. Gate-level runs were not made, because no netlist existed yet.
