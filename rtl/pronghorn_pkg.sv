@@ -2,7 +2,7 @@
 package pronghorn_pkg;
 
   // SIZING
-  localparam int ROW_LANES      = 4;    // 3 to 6; throughput scales with it
+  localparam int ROW_LANES      = 3;    // 3 to 6; set from the trial synthesis count
   localparam int ROWS           = 18;
   localparam int STAGES         = 7;    // outer RS stages 1..7
   localparam int MAX_STRENGTH   = 8;
