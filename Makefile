@@ -1,0 +1,173 @@
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+SIGNOFF   ?= signoff
+NUM_CORES := 4
+LEVELS    := row_lane pronghorn_ecc
+
+export FLOW_HOME
+
+.PHONY: help FORCE
+help:
+	@echo "kit                      generate the ASAP7 platform under build/kit"
+	@echo "synth-LEVEL              synthesis (LEVEL: $(LEVELS))"
+	@echo "floorplan-LEVEL          floorplan, scan swap, taps and power grid"
+	@echo "gplace-LEVEL             global placement with the scan chains stitched"
+	@echo "place-LEVEL              placement through detailed placement"
+	@echo "timing-LEVEL             worst slack and paths of a stage (REPORT_STAGE, default 3_place)"
+	@echo "scan-check-LEVEL         scan flops and chains of a stage (SCAN_STAGE, default 3_3_place_gp)"
+	@echo "lane-abstract            LEF and Liberty of the placed or routed row_lane"
+	@echo "early                    signoff --early on each level"
+	@echo "ci-flow                  row_lane through global placement, with its checks"
+
+FORCE:
+
+# KIT
+KIT       := build/kit/asap7
+KIT_FILES := $(KIT)/.stock.sha256 $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/dont_use.txt '$(KIT)/vt/*.txt'
+
+.PHONY: kit
+kit:
+	$(PYTHON) flow/kit/make_kit.py --out $(KIT)
+
+# FLOW STAGES
+# ORFS runs from the project root with one WORK_HOME per level. Each stage has a digest
+# of its inputs under build/LEVEL/stamps, rewritten only when the digest changes, so a
+# stage is redone when the content of its inputs changes and not when their dates do.
+STAMP = $(PYTHON) flow/scripts/stamp.py
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)
+results = build/$(1)/results/asap7/$(1)/base
+reports = build/$(1)/reports/asap7/$(1)/base
+rtl_files = $(shell $(PYTHON) flow/scripts/design_files.py designs/$(1).json)
+# Command-line settings reach ORFS and so belong to every digest, except those of the report targets.
+settings = --value '$(filter-out SCAN_STAGE=% REPORT_STAGE=% LANE_SOURCE=%,$(MAKEOVERRIDES))'
+
+# Views of the hardened lane that the top reads.
+LANE_ABSTRACT := build/row_lane/abstract
+LANE_VIEWS    := $(LANE_ABSTRACT)/row_lane.lef $(LANE_ABSTRACT)/row_lane_slow.lib \
+                 $(LANE_ABSTRACT)/row_lane_typical.lib $(LANE_ABSTRACT)/row_lane_fast.lib
+level_views    = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS) $(call results,row_lane)/scan_chains.txt)
+lane_prerequisites = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS))
+
+define stage_rules
+# $(1) SYNTHESIS
+build/$(1)/stamps/synth: FORCE | kit
+	@$$(STAMP) $$@ designs/$(1).json $$(call rtl_files,$(1)) flow/$(1)/config.mk flow/$(1)/floorplan.mk \
+	  flow/constraints/$(1).sdc $(KIT_FILES) $$(settings)
+
+$(call results,$(1))/1_2_yosys.v: build/$(1)/stamps/synth
+	$(if $(filter pronghorn_ecc,$(1)),$$(PYTHON) flow/scripts/port_stub.py rtl/row_lane.sv row_lane build/pronghorn_ecc/row_lane_stub.sv)
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+	$$(PYTHON) flow/scripts/cell_counts.py $(call reports,$(1))/synth_stat.txt | tee build/$(1)/cell_counts.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(call results,$(1))/1_2_yosys.v
+
+# $(1) FLOORPLAN
+build/$(1)/stamps/floorplan: build/$(1)/stamps/synth $(call lane_prerequisites,$(1)) FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/synth flow/$(1)/config.mk flow/$(1)/floorplan.mk flow/constraints/$(1).sdc \
+	  flow/scripts/scan_swap.tcl flow/scripts/scan_common.tcl 'flow/scripts/*_$(1).tcl' $$(call level_views,$(1)) $$(settings)
+
+$(call results,$(1))/2_floorplan.odb: build/$(1)/stamps/floorplan | $(call results,$(1))/1_2_yosys.v
+	$$(call orfs,$(1)) do-1_synth do-floorplan
+
+.PHONY: floorplan-$(1)
+floorplan-$(1): $(call results,$(1))/2_floorplan.odb
+
+# $(1) GLOBAL PLACEMENT
+build/$(1)/stamps/gplace: build/$(1)/stamps/floorplan FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/floorplan flow/scripts/scan_stitch.tcl flow/scripts/scan_common.tcl $$(settings)
+
+$(call results,$(1))/3_3_place_gp.odb: build/$(1)/stamps/gplace | $(call results,$(1))/2_floorplan.odb
+	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+.PHONY: gplace-$(1)
+gplace-$(1): $(call results,$(1))/3_3_place_gp.odb
+
+# $(1) DETAILED PLACEMENT
+build/$(1)/stamps/place: build/$(1)/stamps/gplace FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/gplace $$(settings)
+
+$(call results,$(1))/3_place.odb: build/$(1)/stamps/place | $(call results,$(1))/3_3_place_gp.odb
+	$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: place-$(1)
+place-$(1): $(call results,$(1))/3_place.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
+
+# LANE ABSTRACT
+# The routed lane is used once it exists, else the placed one. Each Liberty corner is
+# written in a session of its own, because a session with several corners gives every
+# view the slow clock-to-output.
+LANE_SOURCE ?= $(if $(wildcard $(call results,row_lane)/6_final.odb),6_final,3_place)
+
+build/row_lane/stamps/abstract: $(call results,row_lane)/$(LANE_SOURCE).odb FORCE
+	@$(STAMP) $@ $(call results,row_lane)/$(LANE_SOURCE).odb flow/constraints/row_lane.sdc \
+	  flow/row_lane/config.mk --value $(LANE_SOURCE) $(settings)
+
+$(LANE_VIEWS) &: build/row_lane/stamps/abstract
+	mkdir -p $(LANE_ABSTRACT)
+	for corner in slow typical fast; do \
+	  $(call orfs,row_lane) do-generate_abstract ABSTRACT_SOURCE=$(LANE_SOURCE) CORNERS=$$corner; \
+	  cp $(call results,row_lane)/row_lane_$$corner.lib $(LANE_ABSTRACT)/; \
+	done
+	cp $(call results,row_lane)/row_lane.lef $(LANE_ABSTRACT)/
+
+.PHONY: lane-abstract
+lane-abstract: $(LANE_VIEWS)
+
+# PLACED SLACK
+REPORT_STAGE ?= 3_place
+
+define timing_rules
+.PHONY: timing-$(1)
+timing-$(1):
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_slack.tcl REPORT_STAGE=$$(REPORT_STAGE) \
+	  | grep -v -e '^read_liberty' -e 'STA-1111' | tee build/$(1)/timing_$$(REPORT_STAGE).txt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call timing_rules,$(level))))
+
+# SCAN
+scan_clocks = $(if $(filter pronghorn_ecc,$(1)),$(strip $(foreach chain,0 1 2 3 4 5 6,core_clk) ch_clk),core_clk)
+
+define scan_rules
+.PHONY: scan-check-$(1)
+scan-check-$(1): gplace-$(1)
+	SCAN_DB=$(call results,$(1))/$$(SCAN_STAGE).odb SCAN_CHAIN_CLOCKS="$(call scan_clocks,$(1))" \
+	  $(if $(filter pronghorn_ecc,$(1)),SCAN_BLOCK_CHAINS="row_lane $(call results,row_lane)/scan_chains.txt") \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/scan_check.tcl | tee build/$(1)/scan_check.txt
+endef
+
+SCAN_STAGE ?= 3_3_place_gp
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# EARLY SIGN-OFF
+# row_lane is judged on its global placement, the database that CI builds, and the
+# top on its synthesized netlist.
+.PHONY: early early-row_lane early-pronghorn_ecc
+early: early-row_lane early-pronghorn_ecc
+
+early-row_lane: gplace-row_lane
+	$(SIGNOFF) run signoff/row_lane.toml --early $(call results,row_lane)/3_3_place_gp.odb
+
+early-pronghorn_ecc: synth-pronghorn_ecc
+	$(SIGNOFF) run signoff/pronghorn_ecc.toml --early $(call results,pronghorn_ecc)/1_2_yosys.v
+
+# CI FLOW
+CI_MODES := implementation func shift
+
+.PHONY: ci-flow
+ci-flow: gplace-row_lane
+	for mode in $(CI_MODES); do \
+	  CI_DB=$(call results,row_lane)/3_3_place_gp.odb CI_SDC=flow/constraints/row_lane.sdc SDC_MODE=$$mode \
+	  CI_LIBS="$$($(call orfs,row_lane) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/ci_checks.tcl | tee build/row_lane/ci_checks_$$mode.txt; \
+	done
+	$(MAKE) --no-print-directory scan-check-row_lane

@@ -1,0 +1,403 @@
+Implementation flow
+===================
+
+Both levels go through OpenROAD-flow-scripts (ORFS) with our own kit set-up, hooks and
+constraints. ``row_lane`` is hardened first and placed at the top as a macro, read through
+its abstract LEF and Liberty views. Each level has its ORFS configuration in
+``flow/LEVEL/config.mk``, which includes the floorplan settings in
+``flow/LEVEL/floorplan.mk``, and its ORFS work folder in ``build/LEVEL/``. Every tool runs
+with four threads.
+
+Stages
+------
+
+The Makefile gives each stage a digest of its inputs (the files it reads, the settings on
+make's command line and the digest of the stage before) under ``build/LEVEL/stamps/``. A
+digest file is rewritten only when its content changes, so a stage is redone when the
+content of its inputs changes and not when their dates do. ORFS keeps the database of
+every step in ``build/LEVEL/results/asap7/LEVEL/base/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Result
+   * - ``kit``
+     - The platform under ``build/kit/asap7``
+   * - ``synth-LEVEL``
+     - ``1_2_yosys.v``, and the cell counts in ``build/LEVEL/cell_counts.txt``
+   * - ``floorplan-LEVEL``
+     - ``2_floorplan.odb``: floorplan, scan swap, macros, taps and power grid
+   * - ``gplace-LEVEL``
+     - ``3_3_place_gp.odb``: global placement, with the scan chains stitched
+   * - ``place-LEVEL``
+     - ``3_place.odb``: buffering, resizing and detailed placement
+   * - ``timing-LEVEL``
+     - Worst slack by corner, worst paths and Vt mix of a stage (``REPORT_STAGE``,
+       default ``3_place``) in ``build/LEVEL/timing_STAGE.txt``
+   * - ``scan-check-LEVEL``
+     - Scan flops and chains of a stage (``SCAN_STAGE``, default ``3_3_place_gp``)
+   * - ``lane-abstract``
+     - ``build/row_lane/abstract/``: LEF and slow, typical and fast Liberty of the lane
+   * - ``early``
+     - ``signoff run --early`` on the lane's global placement and on the top's netlist
+   * - ``ci-flow``
+     - The lane through global placement, then its constraint, macro, supply and scan
+       checks
+
+Kit set-up
+----------
+
+``flow/kit/make_kit.py`` writes ``build/kit/asap7`` from the installed ASAP7 platform at
+every ``make``. It keeps a digest of the stock files that it reads and of itself, and
+rewrites the kit only when that changes. The kit links every stock file and folder
+except ``config.mk`` and ``setRC.tcl``, which it copies with our changes, so the KLayout
+technology and layer files, LEFs, GDS and Liberty stay where ``PLATFORM_DIR`` points for
+every later stage.
+
+- Don't-use list. The stock bars on weak fractional-drive cells (``*x1p*``, ``*xp*``) stay,
+  because they hurt pin access. Of the stock bars on ``SDF*`` and ``ICG*`` we lift those on
+  ``SDFHx1`` to ``SDFHx4`` and ``ICGx1``, which scan and clock gating need. We bar
+  ``DFFHQx4``, because yosys maps every flop to it and it has no scan twin. The barred
+  sequential cells are named one by one from the Liberty files, in every Vt flavour.
+- Vt flavours. ``ASAP7_USE_VT`` is ``LVT RVT SLVT``. The first flavour gives the flops, ties
+  and clock buffers, so they are LVT. SLVT is allowed, and its share (at most 32% of the
+  cells) is measured on the netlists.
+- Cell lists. ``vt/cells_R.txt``, ``vt/cells_L.txt`` and ``vt/cells_SL.txt`` hold the cell
+  names of each flavour, read from its typical Liberty files. ``dont_use.txt`` holds the
+  don't-use list.
+- Routing. Signals route on M2 to M7, and M1 holds cell pins and rails. M8 and M9 carry
+  only the power grid. They have no resistance in the stock ``setRC.tcl``, which stops IR
+  analysis (PSM-0021), so the kit adds the extraction rules' values.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and keeps the hierarchy of every module
+(``SYNTH_HIERARCHICAL`` 1 with a keep size of 0), so that the cell counts come per module
+and registers keep the names that the constraints and the scan step look for. The
+settings start from those that OpenROAD reached 800 ps with on ASAP7 at this size:
+
+- an empty ``ADDER_MAP_FILE``, because the stock map uses ``HAxp5`` and ``FAx1``,
+- ``SYNTH_ARGS = -noabc`` and ABC's speed script at 943 ps, against the slow corner,
+- Vt order LVT, RVT, SLVT.
+
+The clock gates stand in the RTL (``clock_gate`` around ``ICGx1_ASAP7_75t_R``) and pass
+through unchanged. At the top, ``row_lane`` is read as a ports-only stub that the Makefile
+writes from ``rtl/row_lane.sv`` (``flow/scripts/port_stub.py``). Black-boxing the lane's own
+RTL left a ``genvar`` of the lane as an instance parameter in the netlist, which
+OpenROAD's Verilog reader rejects.
+
+Scan
+----
+
+Both levels use full scan with SDFH flops, swapped and stitched by our own hooks because
+``scan_replace`` fails on ASAP7.
+
+- Swap (``scan_swap.tcl``, after the floorplan step). Each ``DFFHQNx1`` to ``x3`` is rebuilt
+  under its own name as ``SDFHx1`` to ``x3`` with the same D, CLK and QN, and SE on
+  ``scan_en``. Synchronizer flops stay plain. They are found by the ``first_stage`` name of
+  ``sync_cell``, and their siblings by the shared hierarchy prefix, because synthesis
+  names the second stage after the port that it drives (``q``).
+- Stitch (``scan_stitch.tcl``, after global placement without I/Os). Scan elements are
+  the scan flops and, at the top, each lane with its own chain. The elements of one
+  clock are cut from west to east into that clock's chains by equal flop count, each
+  lane weighing its chain length. Each chain then runs as a serpentine over an even
+  number of columns about 20 um wide, so that it starts and ends on the south edge.
+  The stitch leaves ``scan_chains.txt`` in the results folder.
+- SDFH has only QN, so every flop inverts. A chain is inverted end to end when it holds
+  an odd number of flops, counting those inside the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Chains
+     - Clock
+     - Elements
+   * - top 0 to 6
+     - ``core_clk``
+     - Top flops of the core domain and the lanes, each with its own chain
+   * - top 7
+     - ``ch_clk``
+     - Channel-side flops
+   * - lane 0
+     - ``core_clk``
+     - Every lane flop, from ``scan_in`` to ``scan_out``
+
+``scan_check.tcl`` (``make scan-check-LEVEL``) reads a database and fails unless every flop
+outside the synchronizers is an SDFH flop on ``scan_en``, no synchronizer flop is one,
+and each chain runs through buffers and inverters from ``scan_in[i]`` to ``scan_out[i]`` on
+flops of its own clock only, with every scan flop and lane on exactly one chain. It
+prints each chain's length and polarity.
+
+Constraints
+-----------
+
+Each level has one SDC, in ps and fF, in ``flow/constraints/``. It is arranged by clock and
+interface, and the mode comes from ``SDC_MODE``. Sign-off reads it once in ``func`` and
+once in ``shift``. The flow and the lane's abstract views leave ``SDC_MODE`` unset, which
+gives ``implementation``: the func periods and budgets, with ``scan_en`` free so that the
+paths into SI get hold repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``core_clk``
+     - ``ch_clk``
+     - Case analysis
+   * - func
+     - 943 ps
+     - 2,222 ps
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` 1, ``test_mode`` 1, ``core_rst_n`` and ``ch_rst_n`` 1 at the top
+   * - implementation
+     - 943 ps
+     - 2,222 ps
+     - ``test_mode`` 0
+
+Every port budget counts from the mean clock arrival at the registers
+(``at_mean_arrival``), and the POST_CTS hook reads the SDC again once the tree is built.
+Uncertainty is 28 ps setup and 8 ps hold on ``core_clk`` and 67 and 8 ps on ``ch_clk``. Cells
+and nets take 5% early and late derates, and ``fakeram_256x64`` takes 10% each way
+because it has only a typical view.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - Ports
+     - Clock
+     - Delay (max)
+     - Load
+   * - ``host_*``
+     - ``core_clk``
+     - 425 ps
+     - 4 fF
+   * - ``ch0_*``, ``ch1_*``
+     - ``ch_clk``
+     - 1,110 ps
+     - 10 fF on outputs
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 40%
+     - 4 fF
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ch_clk``
+     - 40%
+     - 4 fF
+
+In shift mode every port takes 40% of 10 ns. The minimum delays are 0, and every input,
+clocks included, is driven by ``BUFx4_ASAP7_75t_R``.
+
+Lane ports
+~~~~~~~~~~
+
+The lane sits among top logic, so its budgets split one 943 ps cycle with the top. Of a
+cycle, 28 ps goes to setup uncertainty.
+
+- Registered inputs (``start_*``, ``word_*``, ``scan_in``) get 700 ps on the top side. The
+  longest of them is ``word_data``: the SRAM's 240 ps clock-to-output (derated), about
+  80 um of route and the 8:1 bank multiplexer. The lane keeps 215 ps for an input buffer,
+  its wire and the flop's setup.
+- Outputs get 700 ps on the top side, because ``done_syndrome`` feeds the RS encoder step
+  and ``done_parity`` the packer without a capture register. The lane keeps 215 ps for
+  clock-to-output and an output buffer. The worst lane output needed 159 ps at placement.
+- ``tau_*`` and ``done_ready`` come straight from top flops next to the lane cluster, and
+  feed the stage chain and the release logic inside the lane. They get 300 ps on the top
+  side, which leaves the lane 615 ps. ``rst_n``, ``scan_en`` and ``test_mode`` take the same
+  300 ps, because they fan out to every flop of the lane.
+- Outputs carry 10 fF, about 50 um of M3 to M5 route and a few pins.
+
+The abstract views are written from the implementation mode. There the inputs take a
+25 ps transition instead of a driving cell, because ``write_timing_model`` would add the
+driving cell's delay (about 25 ps) to every arc. The sign-off modes drive every input by
+``BUFx4_ASAP7_75t_R`` as sign-off requires. The budgets are not locked and stand in
+``signoff/row_lane.toml``.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception has its reason in a comment right above it in the SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Exception
+     - Modes
+     - Reason
+   * - Case analysis on ``scan_en``, ``test_mode``
+     - func, shift
+     - The mode itself. The lane has the same two.
+   * - Case analysis 1 on ``core_rst_n``, ``ch_rst_n``
+     - shift
+     - The tester keeps both resets released while it shifts.
+   * - Case analysis 0 on ``test_mode``
+     - implementation
+     - Held at 1, OpenSTA would pass no clock through the ICGs and leave the gated
+       registers untimed. Free, the reset bypass would put every flop under the reset
+       bound, a path that exists in no mode.
+   * - ``set_false_path -from scan_en``
+     - implementation
+     - ``scan_en`` reaches flops of both clocks and changes only at the tester's pace. It
+       is free in the flow only to expose the SI paths to hold repair.
+   * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold`` from
+       ``core_rst_n``, ``ch_rst_n``
+     - func, implementation
+     - Asynchronous inputs that reach only the reset synchronizers.
+   * - The same pair to every ``first_stage`` D pin
+     - all
+     - FIFO Gray pointers and the reset handshake flags, each into a two-flop
+       synchronizer.
+   * - The same pair from the FIFO words to ``ch_clk``
+     - func, shift
+     - The read side takes a word only after its write pointer has crossed.
+   * - The same pair from ``core_clk`` to ``ch_clk``
+     - implementation
+     - The FIFO words again. The scan swap rebuilds every flop after the flow has read
+       the SDC, and an exception loses the flops that it names. ``core_clk`` reaches
+       ``ch_clk`` only through the FIFOs and synchronizers, so the bound covers the same
+       paths.
+
+There are no clock groups, so any other path between the domains would show as a
+failing cross-clock path.
+
+Sign-off configuration
+----------------------
+
+``signoff/LEVEL.toml`` includes the locked limits of its level and adds what follows the
+implementation:
+
+- the netlist, database and GDS from the level's ORFS results. ``-D stage=3_place`` points
+  the checks that need no routing (structure, crossings, size) at the placed database
+  while the block is not routed,
+- the modes ``func`` and ``shift``, each reading the level's SDC with ``SDC_MODE`` set,
+- at the top, ``fakeram_256x64`` as a kit macro, and ``row_lane`` with its abstract LEF,
+  its three Liberty views and its routed GDS,
+- at the top, the crossings: the reset inputs as a reset scheme in func (test_mode bypasses
+  the synchronizers, but there is no capture mode, and sign-off does not search shift
+  mode), the Gray pointers and the reset handshake flags as synchronizers, and the FIFO
+  words as qualified. Synthesis merges the top Gray bit with the top bit of the binary
+  pointer, so ``write_pointer[3]`` and ``read_pointer[3]`` are listed among the sources,
+- the scan ports as inserted in layout, with ``scan_en`` held at 0 for equivalence,
+- at the lane, its port budgets, which are not locked.
+
+Stage margins
+-------------
+
+Each stage repairs setup to a margin above zero, so that the slack left after the later
+stages and extraction stays positive. These are starting values, set before any routed
+run. They are to be checked against sign-off at the first routed run, where no
+post-global-route slack less its margin may be more than 25 ps optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Stage
+     - Margin
+     - Basis
+   * - Floorplan and placement
+     - 50 ps
+     - Clocks are ideal. We allow about 30 ps for the skew that the tree leaves between
+       neighbouring registers, and 20 ps for clock-pin loads and detours.
+   * - Clock tree
+     - 20 ps
+     - Global routing adds detours and a layer assignment that the placement estimate
+       does not see.
+   * - Global route
+     - 0 ps
+     - The route is known. Extraction is expected to read no worse than the global-route
+       estimate, which the first routed run must confirm.
+   * - Hold, every stage
+     - 20 ps
+     - A lane's hold reads a few ps worse in flat timing than alone, and the rest covers
+       extraction.
+
+The clock-tree repair runs in the POST_CTS hook after the SDC is read again, and the
+global-route margin is set by the PRE_GLOBAL_ROUTE hook.
+
+Checks in CI
+------------
+
+``make ci-flow`` takes the lane through global placement and fails on:
+
+- an endpoint that the implementation or func constraints leave unconstrained, an
+  unclocked register or a loop (``check_setup``),
+- a pattern in the SDC that matches nothing, in any mode,
+- a macro that is unplaced, outside the core, off the manufacturing grid, in an
+  orientation other than R0, R180, MX or MY, or overlapping another,
+- a supply pin of any instance off a net of its kind, and a supply net without block pin
+  or grid,
+- the scan check.
+
+In shift mode ``test_mode`` holds every ICG's SE at 1, and OpenSTA then passes no clock
+through the ICG, so the gated registers read as unclocked. The endpoints of that mode are
+left to the ``constrained`` check of ``make early``, whose timer corrects this.
+
+Trial runs
+----------
+
+The RTL at ``ROW_LANES`` = 3 was taken through detailed placement at both levels, with the
+floorplan scripts and values of ``flow/LEVEL/floorplan.mk``. Cell counts are from yosys
+``stat`` after synthesis (SRAM instances included at the top, lanes not). Slack is from
+``make timing-LEVEL`` on ``3_place.odb`` with placement parasitics and ideal clocks, in the
+implementation mode. It rests on the typical-only SRAM view and on the lane's abstract
+views, so the top figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 10 16 14 14
+
+   * - Level
+     - Cells
+     - Area (um2)
+     - Flops
+     - Setup, slow (ps)
+     - Hold, fast (ps)
+     - SLVT placed
+   * - row_lane
+     - 7,062
+     - 1,010
+     - 737
+     - +52.2
+     - +3.5
+     - 39.4%
+   * - pronghorn_ecc
+     - 34,389
+     - 17,038
+     - 6,800
+     - +64.8
+     - -16.8
+     - 27.7%
+
+- The three lanes bring the design to 55,575 cells. The largest modules at the top are
+  the two ``output_reader`` copies (about 4,580 cells each), ``redundancy_packer`` (3,334)
+  and ``row_dispatch`` (2,998). ``build/LEVEL/cell_counts.txt`` lists every module.
+- The worst lane path is an output (``done_syndrome``), which uses 159 of its 215 ps. The
+  worst top path is ``host_tvalid`` into the ``host_tready`` flop against the 425 ps budget.
+- The top's hold miss is at the SRAM inputs (50 ps hold in the SRAM view) before the
+  clock tree. The early SRAM clock and the hold repair after the tree are meant to close
+  it, and no tree has been built yet.
+- The lane's SLVT share is over the 32% target already at synthesis (45%).
+- The scan check passes on both placed databases: 737 flops in the lane's one chain, and
+  6,752 flops in the top's eight chains (1,009 to 1,474 long, chain 7 286) with 48
+  synchronizer flops kept plain. On the unswapped lane netlist (``1_synth.odb``) it fails
+  with ``scan flops: 0 of 737`` and an empty chain.
+- ``make ci-flow`` passes on the lane. It failed before the supply hooks were added (972
+  supply pins of placement buffers unconnected), and it fails on a scratch copy of the
+  lane SDC with ``word_data*`` misspelt and on a top floorplan with two lanes moved onto
+  each other.
+- ``make early`` gives SIGNOFF PARTIAL on both levels with lock, sdc, constrained and
+  exceptions passed, and on the lane the taps too. With ``-D stage=3_place``, structure
+  and crossings pass on both placed databases. Nothing after placement has been run.

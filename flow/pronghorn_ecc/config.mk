@@ -1,0 +1,67 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME  = pronghorn_ecc
+export PLATFORM     = asap7
+export PLATFORM_DIR = $(PROJECT_DIR)/build/kit/asap7
+
+# SOURCES
+# row_lane is hardened on its own and read here as a ports-only stub, which the Makefile
+# writes before synthesis. Black-boxing its RTL instead leaves a genvar as an instance
+# parameter in the netlist, which OpenROAD can't read.
+LANE_STUB  = $(PROJECT_DIR)/build/pronghorn_ecc/row_lane_stub.sv
+LANE_ONLY  = $(PROJECT_DIR)/rtl/row_lane.sv $(wildcard $(PROJECT_DIR)/rtl/lane_*.sv)
+TOP_FILES := $(shell python3 $(PROJECT_DIR)/flow/scripts/design_files.py $(PROJECT_DIR)/designs/pronghorn_ecc.json)
+export VERILOG_FILES       = $(filter-out $(LANE_ONLY),$(TOP_FILES)) $(LANE_STUB)
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_BLACKBOXES    = row_lane
+export SDC_FILE            = $(PROJECT_DIR)/flow/constraints/pronghorn_ecc.sdc
+export PRONGHORN_SDC       = $(SDC_FILE)
+
+# MACROS
+LANE_ABSTRACT          = $(PROJECT_DIR)/build/row_lane/abstract
+SRAM_LEF               = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB               = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_ABSTRACT)/row_lane.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+
+# FLOORPLAN
+FLOORPLAN_MK ?= $(PROJECT_DIR)/flow/pronghorn_ecc/floorplan.mk
+include $(FLOORPLAN_MK)
+
+# SYNTHESIS
+# No adder map, because the stock one uses the barred HAxp5, and no generic ABC pass, so that
+# mapping is left to ABC's speed script against the slow corner at 943 ps.
+export CORNER                  = WC
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ADDER_MAP_FILE         :=
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# TIMING CORNERS
+# The SRAM has only its typical view, so it stands in both corners with the SDC's 10% derate.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_ABSTRACT)/row_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_ABSTRACT)/row_lane_fast.lib
+
+# SCAN
+# Chains 0 to 6 take core_clk flops and pass through the lanes' own chains; chain 7 takes ch_clk.
+export POST_FLOORPLAN_TCL            = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS             = core_clk core_clk core_clk core_clk core_clk core_clk core_clk ch_clk
+export SCAN_BLOCK_CHAINS             = row_lane $(PROJECT_DIR)/build/row_lane/results/asap7/row_lane/base/scan_chains.txt
+
+# SUPPLY PINS OF NEW CELLS
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+
+# STAGE MARGINS
+export SETUP_SLACK_MARGIN   = 50
+export CTS_SETUP_MARGIN     = 20
+export GRT_SETUP_MARGIN     = 0
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
