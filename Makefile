@@ -17,6 +17,8 @@ help:
 	@echo "floorplan-LEVEL          floorplan, scan swap, taps and power grid"
 	@echo "gplace-LEVEL             global placement with the scan chains stitched"
 	@echo "place-LEVEL              placement through detailed placement"
+	@echo "cts-LEVEL, grt-LEVEL     clock tree, global route"
+	@echo "route-LEVEL, final-LEVEL detailed route, then fill, reports and GDS"
 	@echo "timing-LEVEL             worst slack and paths of a stage (REPORT_STAGE, default 3_place)"
 	@echo "scan-check-LEVEL         scan flops and chains of a stage (SCAN_STAGE, default 3_3_place_gp)"
 	@echo "lane-abstract            LEF and Liberty of the placed or routed row_lane"
@@ -100,6 +102,50 @@ place-$(1): $(call results,$(1))/3_place.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
+
+define back_end_rules
+# $(1) CLOCK TREE
+build/$(1)/stamps/cts: build/$(1)/stamps/place FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/place flow/scripts/post_cts.tcl $$(settings)
+
+$(call results,$(1))/4_cts.odb: build/$(1)/stamps/cts | $(call results,$(1))/3_place.odb
+	$$(call orfs,$(1)) do-cts
+
+.PHONY: cts-$(1)
+cts-$(1): $(call results,$(1))/4_cts.odb
+
+# $(1) GLOBAL ROUTE
+build/$(1)/stamps/grt: build/$(1)/stamps/cts FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/cts flow/scripts/pre_global_route.tcl $$(settings)
+
+$(call results,$(1))/5_1_grt.odb: build/$(1)/stamps/grt | $(call results,$(1))/4_cts.odb
+	$$(call orfs,$(1)) do-5_1_grt
+
+.PHONY: grt-$(1)
+grt-$(1): $(call results,$(1))/5_1_grt.odb
+
+# $(1) DETAILED ROUTE
+build/$(1)/stamps/route: build/$(1)/stamps/grt FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/grt $$(settings)
+
+$(call results,$(1))/5_route.odb: build/$(1)/stamps/route | $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route-$(1)
+route-$(1): $(call results,$(1))/5_route.odb
+
+# $(1) FINISH AND GDS
+build/$(1)/stamps/final: build/$(1)/stamps/route FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/route $$(settings)
+
+$(call results,$(1))/6_final.odb: build/$(1)/stamps/final | $(call results,$(1))/5_route.odb
+	$$(call orfs,$(1)) do-finish do-gds
+
+.PHONY: final-$(1)
+final-$(1): $(call results,$(1))/6_final.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call back_end_rules,$(level))))
 
 # LANE ABSTRACT
 # The routed lane is used once it exists, else the placed one. Each Liberty corner is
