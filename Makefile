@@ -24,6 +24,7 @@ help:
 	@echo "lane-abstract            LEF and Liberty of the placed or routed row_lane"
 	@echo "early                    signoff --early on each level"
 	@echo "ci-flow                  row_lane through global placement, with its checks"
+	@echo "ci                       every CI step (the README's test command)"
 
 FORCE:
 
@@ -217,3 +218,10 @@ ci-flow: gplace-row_lane
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/ci_checks.tcl | tee build/row_lane/ci_checks_$$mode.txt; \
 	done
 	$(MAKE) --no-print-directory scan-check-row_lane
+
+# CONTINUOUS INTEGRATION
+# The test command of the README: generated files, models, the unit and top-level
+# benches with coverage and mutants, and both levels through global placement.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

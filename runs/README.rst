@@ -1,0 +1,59 @@
+Runs
+====
+
+One row a run that decided something. Slack in ps, setup at the slow corner and hold at
+the fast one; area is placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 4a1159b, cad63e3
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,010 (lane), 4,470 (top)
+   * - r02
+     - 471ca33
+     - row_lane
+     - placement
+     - +52.2
+     - 0
+     - +3.5
+     - 
+     - 
+     - 1,064
+   * - r02
+     - 471ca33
+     - pronghorn_ecc
+     - placement
+     - +64.8
+     - 0
+     - -16.8
+     - 0 (global route, no tree)
+     - 
+     - 5,319
+   * - r03
+     - before 471ca33
+     - row_lane
+     - GDS
+     - +15.9
+     - 0
+     - 
+     - 0
+     - 0
+     - 
