@@ -57,3 +57,13 @@ the fast one; area is placed standard-cell area.
      - 0
      - 0
      - 
+   * - r04
+     - f13b3a8
+     - row_lane
+     - placement
+     - +30.7
+     - 0
+     - 
+     - 
+     - 
+     - 

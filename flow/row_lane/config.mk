@@ -24,6 +24,10 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# The lane maps to LVT and RVT only. With SLVT allowed it took 39% SLVT for 22 ps of placed
+# slack, which put the whole design over the specification's 32%.
+export ASAP7_USE_VT = LVT RVT
+
 # TIMING CORNERS
 # The typical corner is read only to write the lane's typical view for sign-off.
 export CORNERS           = slow fast
