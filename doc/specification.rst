@@ -73,10 +73,11 @@ Throughput
 - A codeword is sent as 256 data words and at most 19 redundancy words (profile 3), so a
   channel needs 275 x 2.222 ns = 611 ns a codeword, and the pair takes one codeword
   every 306 ns, or 324 core cycles.
-- The encoder must finish a codeword in 768 / ``ROW_LANES`` core cycles, 192 at four
-  lanes (11.3 GB/s). A page of eight codewords then encodes in at most 1,536 cycles and
-  fills in 1,024, both well inside the 2,590 cycles in which the channels drain the other
-  page. So with both channels ready they never wait for the encoder at a page change.
+- The encoder must finish a codeword in 768 / ``ROW_LANES`` core cycles, 256 at the
+  three lanes built (8.5 GB/s). A page of eight codewords then encodes in at most 2,048
+  cycles and fills in 1,024, both inside the 2,590 cycles in which the channels drain the
+  other page. So with both channels ready they never wait for the encoder at a page
+  change.
 
 Memories
 ~~~~~~~~
@@ -106,6 +107,15 @@ about 870 ps of cell and wire delay.
 - Host inputs are registered at the west edge, which leaves about 430 ps inside after the
   425 ps budget. Channel ports are registered at the east edge, which leaves about 1 ns
   inside the 2,222 ps period.
+
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+The planned size was about 50,000 instances. Trial synthesis gave 7,062 cells a lane
+and about 34,400 at the top, where the output side's FIFOs and reorder slots and the bank
+multiplexers take more than first estimated. ``ROW_LANES`` is 3, the count nearest the
+plan, and the planned size is corrected to about 56,000 cells. Throughput scales with the
+lane count, and three lanes keep the channels busy.
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
