@@ -24,6 +24,8 @@ help:
 	@echo "lane-abstract            LEF and Liberty of the placed or routed row_lane"
 	@echo "early                    signoff --early on each level"
 	@echo "ci-flow                  row_lane through global placement, with its checks"
+	@echo "signoff                  both levels to GDS, signoff on each, and the own checks"
+	@echo "handoff                  GDS, LEF, Liberty, netlist, SPEF and SDC of the top"
 	@echo "ci                       every CI step (the README's test command)"
 
 FORCE:
@@ -218,6 +220,30 @@ ci-flow: gplace-row_lane
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/ci_checks.tcl | tee build/row_lane/ci_checks_$$mode.txt; \
 	done
 	$(MAKE) --no-print-directory scan-check-row_lane
+
+# FULL SIGN-OFF
+# Every level from its sources to GDS, then signoff on each and the project's own checks.
+.PHONY: signoff
+signoff: final-row_lane lane-abstract final-pronghorn_ecc
+	bash scripts/signoff_all.sh
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed top, for chip
+# integration. Each Liberty corner is written in a session of its own.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(call results,pronghorn_ecc)/6_final.odb
+	mkdir -p $(HANDOFF)
+	for corner in slow typical fast; do \
+	  $(call orfs,pronghorn_ecc) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner; \
+	  cp $(call results,pronghorn_ecc)/pronghorn_ecc_$$corner.lib $(HANDOFF)/; \
+	done
+	cp $(call results,pronghorn_ecc)/pronghorn_ecc.lef $(HANDOFF)/
+	cp $(call results,pronghorn_ecc)/6_final.gds $(HANDOFF)/pronghorn_ecc.gds
+	cp $(call results,pronghorn_ecc)/6_final.v $(HANDOFF)/pronghorn_ecc.v
+	cp $(call results,pronghorn_ecc)/6_final.spef $(HANDOFF)/pronghorn_ecc.spef
+	cp flow/constraints/pronghorn_ecc.sdc $(HANDOFF)/pronghorn_ecc.sdc
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: generated files, models, the unit and top-level
