@@ -158,7 +158,7 @@ LANE_SOURCE ?= $(if $(wildcard $(call results,row_lane)/6_final.odb),6_final,3_p
 
 build/row_lane/stamps/abstract: $(call results,row_lane)/$(LANE_SOURCE).odb FORCE
 	@$(STAMP) $@ $(call results,row_lane)/$(LANE_SOURCE).odb flow/constraints/row_lane.sdc \
-	  flow/row_lane/config.mk --value $(LANE_SOURCE) $(settings)
+	  flow/row_lane/config.mk flow/scripts/lef_drop_obs.py --value $(LANE_SOURCE) $(settings)
 
 $(LANE_VIEWS) &: build/row_lane/stamps/abstract
 	mkdir -p $(LANE_ABSTRACT)
@@ -167,6 +167,9 @@ $(LANE_VIEWS) &: build/row_lane/stamps/abstract
 	  cp $(call results,row_lane)/row_lane_$$corner.lib $(LANE_ABSTRACT)/; \
 	done
 	cp $(call results,row_lane)/row_lane.lef $(LANE_ABSTRACT)/
+	# The abstract blocks M6 over the whole lane; only its supply stripes are there, and
+	# they stay as pins, so top nets can cross the lane on M6.
+	$(PYTHON) flow/scripts/lef_drop_obs.py $(LANE_ABSTRACT)/row_lane.lef M6
 
 .PHONY: lane-abstract
 lane-abstract: $(LANE_VIEWS)

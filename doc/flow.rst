@@ -33,6 +33,9 @@ every step in ``build/LEVEL/results/asap7/LEVEL/base/``.
      - ``3_3_place_gp.odb``: global placement, with the scan chains stitched
    * - ``place-LEVEL``
      - ``3_place.odb``: buffering, resizing and detailed placement
+   * - ``cts-LEVEL`` to ``final-LEVEL``
+     - The clock tree, global and detailed route, and the final database and GDS, keyed
+       the same way
    * - ``timing-LEVEL``
      - Worst slack by corner, worst paths and Vt mix of a stage (``REPORT_STAGE``,
        default ``3_place``) in ``build/LEVEL/timing_STAGE.txt``
@@ -50,11 +53,12 @@ Kit set-up
 ----------
 
 ``flow/kit/make_kit.py`` writes ``build/kit/asap7`` from the installed ASAP7 platform at
-every ``make``. It keeps a digest of the stock files that it reads and of itself, and
-rewrites the kit only when that changes. The kit links every stock file and folder
-except ``config.mk`` and ``setRC.tcl``, which it copies with our changes, so the KLayout
-technology and layer files, LEFs, GDS and Liberty stay where ``PLATFORM_DIR`` points for
-every later stage.
+every ``make``. It keeps a digest of the stock platform and of itself, and rewrites the kit
+only when that changes. The stages hash the kit's own files and the stock digest, so an
+edit of the script that leaves its output alone redoes nothing. The kit links every stock
+file and folder except ``config.mk`` and ``setRC.tcl``, which it copies with our changes,
+so the KLayout technology and layer files, LEFs, GDS and Liberty stay where
+``PLATFORM_DIR`` points for every later stage.
 
 - Don't-use list. The stock bars on weak fractional-drive cells (``*x1p*``, ``*xp*``) stay,
   because they hurt pin access. Of the stock bars on ``SDF*`` and ``ICG*`` we lift those on
@@ -63,7 +67,8 @@ every later stage.
   sequential cells are named one by one from the Liberty files, in every Vt flavour.
 - Vt flavours. ``ASAP7_USE_VT`` is ``LVT RVT SLVT``. The first flavour gives the flops, ties
   and clock buffers, so they are LVT. SLVT is allowed, and its share (at most 32% of the
-  cells) is measured on the netlists.
+  cells) is measured on the netlists. The lane's own configuration narrows the list to
+  ``LVT RVT``.
 - Cell lists. ``vt/cells_R.txt``, ``vt/cells_L.txt`` and ``vt/cells_SL.txt`` hold the cell
   names of each flavour, read from its typical Liberty files. ``dont_use.txt`` holds the
   don't-use list.
@@ -77,7 +82,8 @@ Synthesis
 Yosys reads the RTL with ``read_slang`` and keeps the hierarchy of every module
 (``SYNTH_HIERARCHICAL`` 1 with a keep size of 0), so that the cell counts come per module
 and registers keep the names that the constraints and the scan step look for. The
-settings start from those that OpenROAD reached 800 ps with on ASAP7 at this size:
+settings are the starting point that the sign-off tool's closing notes give for ASAP7 at
+this size (``signoff help closing``), and they are judged by the placed slack:
 
 - an empty ``ADDER_MAP_FILE``, because the stock map uses ``HAxp5`` and ``FAx1``,
 - ``SYNTH_ARGS = -noabc`` and ABC's speed script at 943 ps, against the slow corner,
@@ -160,7 +166,7 @@ paths into SI get hold repair.
    * - implementation
      - 943 ps
      - 2,222 ps
-     - ``test_mode`` 0
+     - ``test_mode`` 0 at the top, none in the lane
 
 Every port budget counts from the mean clock arrival at the registers
 (``at_mean_arrival``), and the POST_CTS hook reads the SDC again once the tree is built.
@@ -211,7 +217,7 @@ cycle, 28 ps goes to setup uncertainty.
   its wire and the flop's setup.
 - Outputs get 700 ps on the top side, because ``done_syndrome`` feeds the RS encoder step
   and ``done_parity`` the packer without a capture register. The lane keeps 215 ps for
-  clock-to-output and an output buffer. The worst lane output needed 159 ps at placement.
+  clock-to-output and an output buffer. The worst lane output needed 184 ps at placement.
 - ``tau_*`` and ``done_ready`` come straight from top flops next to the lane cluster, and
   feed the stage chain and the release logic inside the lane. They get 300 ps on the top
   side, which leaves the lane 615 ps. ``rst_n``, ``scan_en`` and ``test_mode`` take the same
@@ -243,12 +249,12 @@ Every exception has its reason in a comment right above it in the SDC.
      - shift
      - The tester keeps both resets released while it shifts.
    * - Case analysis 0 on ``test_mode``
-     - implementation
+     - implementation, top
      - Held at 1, OpenSTA would pass no clock through the ICGs and leave the gated
        registers untimed. Free, the reset bypass would put every flop under the reset
        bound, a path that exists in no mode.
    * - ``set_false_path -from scan_en``
-     - implementation
+     - implementation, top
      - ``scan_en`` reaches flops of both clocks and changes only at the tester's pace. It
        is free in the flow only to expose the SI paths to hold repair.
    * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold`` from
@@ -368,28 +374,29 @@ views, so the top figures are estimates.
      - SLVT placed
    * - row_lane
      - 7,062
-     - 1,010
+     - 1,013
      - 737
-     - +52.2
-     - +3.5
-     - 39.4%
+     - +30.7
+     - +6.5
+     - 0%
    * - pronghorn_ecc
      - 34,389
      - 17,038
      - 6,800
-     - +64.8
-     - -16.8
+     - +75.3
+     - -16.9
      - 27.7%
 
 - The three lanes bring the design to 55,575 cells. The largest modules at the top are
   the two ``output_reader`` copies (about 4,580 cells each), ``redundancy_packer`` (3,334)
   and ``row_dispatch`` (2,998). ``build/LEVEL/cell_counts.txt`` lists every module.
-- The worst lane path is an output (``done_syndrome``), which uses 159 of its 215 ps. The
+- The worst lane path is an output (``done_syndrome``), which uses 184 of its 215 ps. The
   worst top path is ``host_tvalid`` into the ``host_tready`` flop against the 425 ps budget.
 - The top's hold miss is at the SRAM inputs (50 ps hold in the SRAM view) before the
   clock tree. The early SRAM clock and the hold repair after the tree are meant to close
   it, and no tree has been built yet.
-- The lane's SLVT share is over the 32% target already at synthesis (45%).
+- With SLVT allowed, the lane came out at 45% SLVT after synthesis and 39% after
+  placement, with +52.2 ps of placed slack. Mapped to LVT and RVT it keeps +30.7 ps.
 - The scan check passes on both placed databases: 737 flops in the lane's one chain, and
   6,752 flops in the top's eight chains (1,009 to 1,474 long, chain 7 286) with 48
   synchronizer flops kept plain. On the unswapped lane netlist (``1_synth.odb``) it fails
@@ -400,4 +407,5 @@ views, so the top figures are estimates.
   each other.
 - ``make early`` gives SIGNOFF PARTIAL on both levels with lock, sdc, constrained and
   exceptions passed, and on the lane the taps too. With ``-D stage=3_place``, structure
-  and crossings pass on both placed databases. Nothing after placement has been run.
+  and crossings pass on both placed databases. The stages after placement are recorded
+  with the runs.

@@ -33,10 +33,10 @@ step xprop_reset python3 scripts/xprop_reset.py
 # SIGN-OFF OF THE SOURCES
 # Both levels run beside the flow below, each on four cores.
 signoff run signoff/row_lane.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/ci/signoff_row_lane > build/ci/signoff_row_lane.log 2>&1 &
+  --out build/ci/signoff_row_lane > build/ci/run_signoff_row_lane.log 2>&1 &
 lane_job=$!
 signoff run signoff/pronghorn_ecc.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/ci/signoff_pronghorn_ecc > build/ci/signoff_pronghorn_ecc.log 2>&1 &
+  --out build/ci/signoff_pronghorn_ecc > build/ci/run_signoff_pronghorn_ecc.log 2>&1 &
 top_job=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
@@ -52,7 +52,7 @@ step floorplan_check python3 scripts/check_floorplan.py \
 # SIGN-OFF RESULTS
 for level in row_lane pronghorn_ecc; do
   if [ "$level" = row_lane ]; then wait "$lane_job"; status=$?; else wait "$top_job"; status=$?; fi
-  step "signoff_$level" bash -c "cat build/ci/signoff_$level.log; [ $status -eq 0 ] && tail -n 1 build/ci/signoff_$level.log | grep -q '^SIGNOFF PARTIAL'"
+  step "signoff_$level" bash -c "cat build/ci/run_signoff_$level.log; [ $status -eq 0 ] && tail -n 1 build/ci/run_signoff_$level.log | grep -q '^SIGNOFF PARTIAL'"
 done
 
 for name in "${failures[@]}"; do
