@@ -349,11 +349,19 @@ of simulation in all under the harness.
      - 0.07 s
      - 6 ``host_error`` pulses, 8 codewords
 
-The harness's coverage check on these runs gave 99.3% of lines and 98.4% of branches.
-The uncovered points are default case items, the scan-mode reset bypass and the forced
-zero of a stage without information rows, which no built-in profile has (every profile
-starts with strength 1). The mutant check caught 25 of 30 mutants against a bar of 26,
-and 19 of 20 control mutants. Three survivors lie in that forced-zero logic, one in the
-reset hand-over between the domains, one in a clock gate's scan enable and one in a
-lane's ``done_strength``. Seven further reset and stall sequences did not catch any of
-them. Gate-level runs were not made, because no netlist existed yet.
+The harness's coverage check on these runs, at three lanes (commit f13b3a8), gave 99.3%
+of lines and 98.4% of branches. The uncovered points are default case items, the
+scan-mode reset bypass and the forced zero of a stage without information rows, which no
+built-in profile has (every profile starts with strength 1). The mutant check caught 26
+of 30 mutants (bar 26) and 20 of 20 control mutants. These survivors are open weaknesses
+of the bench:
+
+- ``reset_control``: ``core_held`` stuck at 1, and ``core_remote_seen`` inverted. With
+  the specified clocks the host port always closes before the channel port, and no
+  reset sequence tried so far shows the difference at the ports.
+- A clock gate's test enable with ``scan_en`` stuck at 0. Functional runs hold
+  ``scan_en`` at 0, so only the scan shift simulation of the netlist can show it.
+- A lane's ``lane_ready`` with ``row_open_next`` stuck at 1. It delays row starts, which
+  the bench sees only as a slower codeword rate inside the throughput limit.
+
+Gate-level runs are part of the full sign-off run and are not repeated here.
