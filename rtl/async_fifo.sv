@@ -105,14 +105,34 @@ module async_fifo #(
   assign read_data = storage[read_pointer[ADDRESS_BITS-1:0]];
 
   // CHECKS
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic write_checks_armed = 1'b0;
+
   always_ff @(posedge write_clk) begin
-    if (write_reset_n) begin
+    if (!write_reset_n) begin
+      write_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_reset_n && write_checks_armed) begin
       assert (!(write && full));
     end
   end
 
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic read_checks_armed = 1'b0;
+
   always_ff @(posedge read_clk) begin
-    if (read_reset_n) begin
+    if (!read_reset_n) begin
+      read_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_reset_n && read_checks_armed) begin
       assert (!(read && empty));
     end
   end

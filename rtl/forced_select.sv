@@ -152,8 +152,18 @@ module forced_select
   end
 
   // CHECKS
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       for (int lane = 0; lane < ROW_LANES; lane++) begin
         start_while_waiting : assert (!(start_valid[lane] && waiting[lane]));
       end

@@ -256,8 +256,18 @@ module output_reader #(
   assign page_done_page = slot_page[emit_slot];
 
   // CHECKS
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       assert ((bank_grant & ~bank_candidates) == 8'd0);
       assert (!(redundancy_grant && !redundancy_candidate));
       assert (!(data_grant && redundancy_grant));

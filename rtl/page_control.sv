@@ -169,6 +169,17 @@ module page_control
   end
 
   // BANK REQUESTS
+  // CHECK ARMING
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : pages
     for (genvar bank = 0; bank < BANKS; bank++) begin : banks
       logic                 host_hit;
@@ -215,7 +226,7 @@ module page_control
       );
 
       always_ff @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checks_armed) begin
           one_request_per_bank : assert (32'(host_hit) + 32'(output_hit) + 32'(lane_hits) <= 1);
           output_read_allowed : assert (!output_hit || bank_free[p][bank]);
         end
@@ -225,7 +236,7 @@ module page_control
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       for (int p = 0; p < 2; p++) begin
         drained_page_was_draining : assert (!page_drained[p] || state[p] == DRAINING);
         written_page_is_filling : assert (!(write_valid && write_page == 1'(p)) || state[p] == FILLING || state[p] == FULL);

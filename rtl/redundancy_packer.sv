@@ -165,8 +165,18 @@ module redundancy_packer (
   end
 
   // CHECKS
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       assert (!(row_valid && queue_tail - queue_head == 3'd4));
       if (row_valid) begin
         assert ((row_parity >> (10 * row_strength)) == 80'd0);

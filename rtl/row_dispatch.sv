@@ -308,8 +308,18 @@ module row_dispatch
     start_history_3 <= start_history_2;
   end
 
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       for (int first = 0; first < ROW_LANES; first++) begin
         start_taken : assert (!start_valid[first] || lane_ready[first]);
         start_spacing : assert (!(start_valid[first] && (start_history_1[first] || start_history_2[first] || start_history_3[first])));

@@ -301,8 +301,18 @@ module row_lane (
   end
 
   // PROTOCOL CHECKS
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(start_valid && (!lane_ready || start_q)));
       assert (!(start_q && (start_strength_q == 4'd0 || start_strength_q > 4'd8)));
       assert (!(word_valid_q && !row_open));

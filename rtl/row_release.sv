@@ -292,8 +292,18 @@ module row_release
   end
 
   // CHECKS
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       one_row_a_cycle : assert ((done_ready & (done_ready - 1'b1)) == '0);
       row_order : assert (!release_valid || release_row == granted_row);
       released_row_done : assert ((done_ready & ~done_valid) == '0);

@@ -69,8 +69,18 @@ module rs_encoder
   assign head = parity[RS_PARITY-1];
 
   // CHECKS
+  // Armed by the first reset, so that no check fires on the random state before it.
+  // The initial value serves simulation only; the flag has no load in the netlist.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       take_or_shift : assert (!(take && shift));
     end
   end

@@ -22,6 +22,11 @@ name = "shift"
 sdc = ["flow/constraints/row_lane.sdc"]
 vars = { SDC_MODE = "shift" }
 
+# MACROS
+# The lane holds no SRAM, but its bench is the top's, which does.
+[[macro]]
+name = "fakeram_256x64"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
