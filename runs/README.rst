@@ -67,3 +67,13 @@ the fast one; area is placed standard-cell area.
      - 
      - 
      - 
+   * - r05
+     - b00340d
+     - row_lane
+     - GDS, SIGNOFF PASS
+     - +10.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,136
