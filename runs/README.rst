@@ -77,3 +77,13 @@ the fast one; area is placed standard-cell area.
      - 0
      - 0
      - 1,136
+   * - r06
+     - e951737
+     - pronghorn_ecc
+     - clock tree (stopped)
+     - -101.6
+     - 
+     - -116.8
+     - 
+     - 
+     - 

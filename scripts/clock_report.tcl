@@ -68,10 +68,11 @@ if {[catch {
   # Clock gates are not sinks. SRAMs and hardened blocks are listed apart from the registers.
   set block [ord::get_db_block]
   set macro_kind [dict create]
+  # Keyed by master name, because the database escapes instance names that the timer does not.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-      dict set macro_kind [$inst getName] [expr {[string match fakeram* [$master getName]] ? "sram" : "block"}]
+      dict set macro_kind [$master getName] [expr {[string match fakeram* [$master getName]] ? "sram" : "block"}]
     }
   }
 
@@ -87,8 +88,9 @@ if {[catch {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} { fail "[get_full_name $pin] is clocked by [llength $clocks] clocks" }
     set clock [get_name $clocks]
-    if {[dict exists $macro_kind $instance]} {
-      if {[dict get $macro_kind $instance] eq "sram"} {
+    set reference [get_property [get_cells -of_objects $pin] ref_name]
+    if {[dict exists $macro_kind $reference]} {
+      if {[dict get $macro_kind $reference] eq "sram"} {
         lappend sram_pins [list [get_full_name $pin] $clock $time]
       } else {
         lappend block_pins [list [get_full_name $pin] $clock $time]
