@@ -129,5 +129,8 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The 3% limit is shared between the levels, because their drops add: 0.75% of the supply
-inside a row lane and 2.25% at the top, with 3 mW for each SRAM at full rate and each
-lane's own power.
+inside a row lane and 2.25% at the top. The top's analysis draws 3 mW for each SRAM at
+full rate and, for each lane, the lane's own power at the workload's activity, which
+signoff takes from the lane's own run (1.39 mW a lane at the typical corner). A
+timing-only view of the lane carries no power, so the top's run must never be judged
+without it.
