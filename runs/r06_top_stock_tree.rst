@@ -39,8 +39,17 @@ from the free ones, which every path between them pays as hold delay, and the SR
 clock pins land anywhere from 120 ps late to 30 ps early against the planned 60 to 90
 ps early. ``-no_insertion_delay`` narrows the spread but breaks ch_clk.
 
+A first try at that, in scratch: after the tree, every gate, SRAM and lane clock pin was
+hung again on the register-tree net whose arrival suited it (a gate so that its
+registers meet the mean of the free ones, an SRAM 75 ps early, a lane 188 ps early), and
+the macro tree's idle buffers were removed. ch_clk's skew fell from 117 to 41 ps, but
+core_clk stayed at 476 to 715 ps (239 ps of skew) and the SRAM pins at -105 to +59 ps
+early. The register tree itself is slow, with a mean of 525 ps, because the platform
+estimates clock wires at 51 ohm/um; the SRAM clock pins load the nets they join; and the
+distance term chose near nets over well-timed ones.
+
 The tree therefore has to be designed: the clock gates and SRAM clock pins taken off the
 macro tree, the gated branches balanced to the register tree, the SRAM pins on their
 own early branch, and the lanes balanced to their internal insertion delay of 188 ps
-(r05). The clock report's SRAM test keyed instances by the database's escaped names and
+(r05), with the clock wires estimated on M5 and a buffer of its own for each hung pin. The clock report's SRAM test keyed instances by the database's escaped names and
 found none; it now keys them by master.
