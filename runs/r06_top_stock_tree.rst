@@ -48,6 +48,14 @@ early. The register tree itself is slow, with a mean of 525 ps, because the plat
 estimates clock wires at 51 ohm/um; the SRAM clock pins load the nets they join; and the
 distance term chose near nets over well-timed ones.
 
+A second try held the SRAM and lane clock pins off the net during the tree, estimated the
+clock wires on M5 (``set_wire_rc -clock -layer M5``) and then hung those pins and the gates
+as before. The free registers then sat at a mean of 340 ps, but all registers still spread
+over 419 to 587 ps (167 ps), the lanes' pins came 179 to 226 ps after the root against the
+300 ps their insertion asks for, and the SRAM pins at -67 to +29 ps early. Worst slack
+after the tree was -55 ps setup and -211 ps hold. The gates' own branches are 150 to
+250 ps deep, deeper than any well-placed net of the register tree can make up.
+
 The tree therefore has to be designed: the clock gates and SRAM clock pins taken off the
 macro tree, the gated branches balanced to the register tree, the SRAM pins on their
 own early branch, and the lanes balanced to their internal insertion delay of 188 ps
