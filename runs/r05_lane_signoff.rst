@@ -52,6 +52,11 @@ starts at time 0 (``one_row_a_cycle`` in ``row_release``): the top's RTL checks 
 before any reset had acted. Each module's checks now wait for a flag set by its first
 reset, and the second run passed.
 
+Our own scan check shifted a pattern through the lane's routed chain::
+
+    scan_in -> scan_out: core_clk, length 737, inverted, PASS
+    CHECK scan_flush PASS 0 0
+
 The tree adds about 700 hold buffers, nearly all on scan connections between
 neighbouring flops (a 20 ps hold margin in the flow against 13 ps of skew). DRC reports
 6,857 markers in 11 rules that stock blocks also break; signoff does not judge those.
