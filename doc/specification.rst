@@ -24,6 +24,7 @@ die area sets the density.
    flow
    verification
    checks
+   correlation
    integration
    design_review
 

@@ -104,12 +104,18 @@ export VT_CELL_LISTS = {" ".join(f"$(PLATFORM_DIR)/vt/cells_{tag}.txt" for tag i
     return header + text + own
 
 
+FITTED_RC = Path(__file__).with_name("layer_rc_asap7.tcl")
+
+
 def set_rc_text(stock_rc):
     # M8 and M9 carry only the grid, but IR analysis stops without their resistance (PSM-0021).
     extra = ("\n# Power-only layers, from the extraction rules\n"
              "set_layer_rc -layer M8 -resistance 8.4E-03\n"
              "set_layer_rc -layer M9 -resistance 8.9E-03\n")
-    return stock_rc.read_text() + extra
+    # The fitted layer RC comes last, so that its set_layer_rc and set_wire_rc lines replace
+    # the stock estimates while the stock via resistances stay.
+    fitted = "\n" + FITTED_RC.read_text()
+    return stock_rc.read_text() + extra + fitted
 
 
 def stock_digest(stock):
@@ -161,7 +167,7 @@ def main():
     # read only the stock digest and the files written here, so a change of the script alone
     # that leaves them equal redoes nothing.
     stock_sum = stock_digest(stock)
-    digest = hashlib.sha256((stock_sum + Path(__file__).read_text()).encode()).hexdigest()
+    digest = hashlib.sha256((stock_sum + Path(__file__).read_text() + FITTED_RC.read_text()).encode()).hexdigest()
     stamp = target / ".inputs.sha256"
     if stamp.is_file() and stamp.read_text().strip() == digest:
         print(f"make_kit: {target} is up to date")

@@ -61,7 +61,9 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 
 # STAGE MARGINS
+# Taken from the lane's correlation (see the lane's configuration) until the routed top has
+# its own.
 export SETUP_SLACK_MARGIN   = 50
-export CTS_SETUP_MARGIN     = 20
-export GRT_SETUP_MARGIN     = 0
+export CTS_SETUP_MARGIN     = 41
+export GRT_SETUP_MARGIN     = 7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl

@@ -52,8 +52,13 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 
 # STAGE MARGINS
-# Setup slack that each stage repairs to, in ps. The floorplan repair takes the placement margin.
+# Setup slack that each stage repairs to, in ps; the floorplan repair takes the placement
+# margin. The basis is in the correlation notes: over the lane's 1,000 worst endpoints,
+# with the fitted layer RC, global-route slack was up to 31 ps optimistic against sign-off
+# (7 ps keeps it within 25) and post-tree slack up to 65 ps (41 ps). Placement read up to
+# 197 ps optimistic, all of it at inputs that take hold buffers at the tree, which the
+# tree-stage repair covers, so placement keeps 50 ps.
 export SETUP_SLACK_MARGIN   = 50
-export CTS_SETUP_MARGIN     = 20
-export GRT_SETUP_MARGIN     = 0
+export CTS_SETUP_MARGIN     = 41
+export GRT_SETUP_MARGIN     = 7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl

@@ -1,0 +1,299 @@
+Parasitic and slack correlation
+===============================
+
+The flow estimates parasitics three times before extraction: from Steiner trees at placement
+and after the clock tree (``set_wire_rc``), and from the global route (``set_layer_rc`` per
+layer). We fit these figures to the OpenRCX extraction of the routed row lane and then
+measure, endpoint by endpoint, how far each stage's slack is from sign-off's. The stage
+margins follow from that.
+
+Everything here was run on the row lane's first routed database
+(``build/row_lane/results/asap7/row_lane/base/``, run r05) and on sign-off's extraction of
+the same layout. The top is not routed yet.
+
+Fitting the layer RC
+--------------------
+
+``scripts/fit_layer_rc.py`` writes ``flow/kit/layer_rc_asap7.tcl``. It reads:
+
+- the routed wires of ``6_final.odb`` (odb wire paths), which give each net's length on
+  each layer and its via count,
+- the extracted total capacitance and summed resistance of each net from ``6_final.spef``,
+  which is the same extraction as sign-off's ``SS.spef`` (the files differ only in the date),
+- the estimator's own per-layer length of each net on ``5_1_grt.odb``. We get it by loading a
+  unit capacitance on one layer and zero on the others, running
+  ``estimate_parasitics -global_routing``, and reading each net's wire capacitance. A unit
+  ``set_wire_rc`` with ``-placement`` gives the Steiner length in the same way.
+
+A net counts for a layer when at least 80% of its routed length (and at least 1 um) is on
+that layer. A layer needs 20 such nets to be fitted, otherwise it keeps the stock figures.
+
+The global-route estimate does not see the routed lengths. Against the routed wires it puts
+2.2 times the M2 length and about half the M4 length, and 20% more length in total (43,090
+against 35,891 um). Per-um figures of the routed wires therefore overestimate by about as
+much as the stock ones. We fit the figures to the estimator's lengths instead, by least
+squares over a few sums: one row for each layer (its mostly-on-layer nets), one row for every
+net, each relative to its extracted sum. A fit net by net is dominated by the many short
+nets, whose estimate carries a fixed offset at the pins, and it pulled every layer 30 to 50%
+low. Resistance is fitted in the same way to the extracted resistance less the vias, which
+keep the stock via figures. The ``set_wire_rc`` figures are the extracted sums over the
+Steiner sums of signal and of clock nets.
+
+.. list-table:: Fitted and stock figures (C in fF/um, R in ohm/um)
+   :header-rows: 1
+
+   * - Layer
+     - Nets
+     - C stock
+     - C fitted
+     - C of routed wires
+     - R stock
+     - R fitted
+     - R of routed wires
+   * - M2
+     - 330
+     - 0.1845
+     - 0.1468
+     - 0.1876
+     - 46.2
+     - 24.3
+     - 30.6
+   * - M3
+     - 983
+     - 0.1540
+     - 0.1443
+     - 0.1663
+     - 36.3
+     - 27.8
+     - 31.7
+   * - M4
+     - 138
+     - 0.1894
+     - 0.1662
+     - 0.1748
+     - 20.3
+     - 16.3
+     - 18.3
+   * - M5
+     - 49
+     - 0.1716
+     - 0.1095
+     - 0.1133
+     - 19.3
+     - 18.1
+     - 19.2
+   * - M6, M7
+     - 0
+     - 0.1761, 0.1470
+     - stock
+     - 
+     - 11.9, 12.5
+     - stock
+     - 
+   * - Signal (Steiner)
+     - 
+     - 0.1733
+     - 0.1749
+     - 
+     - 32.3
+     - 28.8
+     - 
+   * - Clock (Steiner)
+     - 
+     - 0.1445
+     - 0.1609
+     - 
+     - 51.4
+     - 28.8
+     - 
+
+The "routed wires" columns are the per-um figures of the detailed route itself, fitted net by
+net on the mostly-on-layer nets. They are given for comparison and are not loaded.
+
+The lane routes only on M2 to M5 (``MAX_ROUTING_LAYER`` is M5), so M6 and M7 keep the stock
+figures. They must be fitted again on the routed top before the top's margins are set.
+
+Capacitance against extraction
+------------------------------
+
+``scripts/check_layer_rc.py FILE`` sources the stock ``setRC.tcl`` and then FILE on
+``5_1_grt.odb``, runs ``estimate_parasitics -global_routing`` and compares each net's wire
+capacitance with the extraction. All 7,912 extracted nets were found in the global-route
+database. The limits are the specification's, 5% on the total and 10% on the nets mostly on
+each layer. A layer with fewer than 20 such nets is listed and not judged.
+
+.. list-table:: Global-route estimate against extraction (error in %)
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Extracted (fF)
+     - Stock
+     - Fitted
+     - Limit
+   * - Every net
+     - 7,912
+     - 6,146.3
+     - +21.57
+     - +2.92
+     - 5
+   * - Mostly M2
+     - 330
+     - 179.5
+     - +23.09
+     - -1.30
+     - 10
+   * - Mostly M3
+     - 983
+     - 823.5
+     - +8.95
+     - -1.25
+     - 10
+   * - Mostly M4
+     - 138
+     - 235.5
+     - +14.82
+     - -0.42
+     - 10
+   * - Mostly M5
+     - 49
+     - 48.5
+     - +51.44
+     - -0.07
+     - 10
+
+The check gives ``CHECK layer_rc PASS 2.92 5`` for the fitted file and
+``CHECK layer_rc FAIL 51.44 10`` for the stock one. It also fails on a missing SPEF or
+database. The placement estimate on the same nets is reported but not judged, because
+placement and the tree change the nets before routing. With the fitted figures it reads
+0.0% on signal nets and +6.4% on clock nets (stock -0.9% and +2.9%). The clock nets are
+taken from the database's signal type, and the estimator may class some of them
+differently, which was not checked.
+
+Slack correlation
+-----------------
+
+``scripts/slack_correlation.py`` times the func mode of ``flow/constraints/row_lane.sdc`` at
+the slow corner, with on-chip variation, in one session for each of these:
+
+- ``3_place.odb`` with ideal clocks and ``estimate_parasitics -placement``,
+- ``4_cts.odb`` with the tree built, propagated clocks and ``-placement``,
+- ``5_1_grt.odb`` with propagated clocks and ``-global_routing``,
+- the reference: sign-off's netlist (``layout/final.v``) with sign-off's extraction
+  (``parasitics/SS.spef``).
+
+The estimates load the stock ``setRC.tcl`` and then the layer RC file under test. The
+reference agrees with sign-off's own slack within 0.5 ps on all 1,637 setup endpoints
+(worst +11.3 against +10.8 ps). We take the 1,000 endpoints that are worst at sign-off and
+compute each one's stage slack minus its sign-off slack, so a positive difference means
+that the stage was optimistic. The margin a stage needs is the worst difference less 25 ps,
+and never below zero.
+
+.. list-table:: Stage slack minus sign-off slack, 1,000 worst endpoints (ps)
+   :header-rows: 1
+
+   * - Stage
+     - RC
+     - Mean
+     - Median
+     - 99th percentile
+     - Worst
+     - Margin needed
+   * - Placement
+     - fitted
+     - +51.8
+     - +58.9
+     - +140.4
+     - +197.2
+     - 173
+   * - Clock tree
+     - fitted
+     - +16.5
+     - +5.7
+     - +59.6
+     - +65.5
+     - 41
+   * - Global route
+     - fitted
+     - +2.4
+     - +0.2
+     - +22.6
+     - +31.4
+     - 7
+   * - Placement
+     - stock
+     - +51.7
+     - +59.1
+     - +140.4
+     - +197.5
+     - 173
+   * - Clock tree
+     - stock
+     - +15.9
+     - +7.2
+     - +58.0
+     - +64.3
+     - 40
+   * - Global route
+     - stock
+     - -10.2
+     - -10.4
+     - +4.0
+     - +7.7
+     - 0
+
+With the flow's present global-route margin of 0 ps, the fitted file gives
+``CHECK slack_correlation FAIL 31.4 25`` and the stock file ``PASS 7.7 25``. A scratch copy
+of the configuration with the margins below gave ``PASS 24.4 25`` with the fitted file.
+
+What sets each figure:
+
+- Placement. The worst endpoint is the enable of ``u_clock_gate``, whose ideal clock
+  hides the gate's early arrival once the tree is built. Next come the ``word_data_q``
+  flops. The tree stage adds hold buffers on the ``word_data`` inputs (four on
+  ``word_data[2]``, about 120 ps), which the placed netlist does not have yet.
+- Clock tree. The worst endpoints are the ``done_parity`` flops and the last rows of
+  ``u_parity/h_register``.
+- Global route. The same ``h_register`` flops. The fitted figures match the capacitance in
+  sum, and the fitted resistance is lower than stock, so paths through the dense XOR
+  region read faster than extracted. The stock figures overestimate capacitance by 22%,
+  which hides this. We have not traced these paths net by net.
+
+Stage margins
+-------------
+
+These are the margins that the flow should set, with the fitted file loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Now
+     - Derived
+   * - Placement
+     - ``SETUP_SLACK_MARGIN``
+     - 50 ps
+     - 173 ps
+   * - Clock tree
+     - ``CTS_SETUP_MARGIN``
+     - 20 ps
+     - 41 ps
+   * - Global route
+     - ``GRT_SETUP_MARGIN``
+     - 0 ps
+     - 7 ps
+
+The placement figure comes from a handful of endpoints (the clock-gate enable and the
+``word_data`` inputs), and its 99th percentile is 140 ps. A uniform 173 ps makes the
+placement repair work on every path for the sake of those few. Note that the databases were
+built with the stock figures and the present margins, so the figures must be derived again
+on the first run that loads the fitted file.
+
+Not checked
+-----------
+
+- M6 and M7 are not fitted, and the top is not correlated.
+- Hold is not correlated.
+- Only the slow corner and func mode were timed. The fast corner uses the same extraction
+  in this kit.
