@@ -262,7 +262,8 @@ What sets each figure:
 Stage margins
 -------------
 
-These are the margins that the flow should set, with the fitted file loaded:
+These are the margins derived with the fitted file loaded, against the flow's settings
+before it (r05):
 
 .. list-table::
    :header-rows: 1
@@ -286,9 +287,13 @@ These are the margins that the flow should set, with the fitted file loaded:
 
 The placement figure comes from a handful of endpoints (the clock-gate enable and the
 ``word_data`` inputs), and its 99th percentile is 140 ps. A uniform 173 ps makes the
-placement repair work on every path for the sake of those few. Note that the databases were
-built with the stock figures and the present margins, so the figures must be derived again
-on the first run that loads the fitted file.
+placement repair work on every path for the sake of those few. The flow now sets 41 ps after the tree and 7 ps at global route, and keeps 50 ps at
+placement, since the tree-stage repair covers those few endpoints.
+
+The lane was then rebuilt with the fitted file and these margins (run r08). On that run the
+global-route capacitance read +1.9% in total and at most -2.7% on any of M2 to M5, the
+worst global-route optimism less its 7 ps margin was 23.4 ps, and the run itself asks for
+6 ps at global route and 27 ps after the tree.
 
 Not checked
 -----------

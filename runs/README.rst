@@ -87,3 +87,13 @@ the fast one; area is placed standard-cell area.
      - 
      - 
      - 
+   * - r08
+     - eb99912
+     - row_lane
+     - GDS, SIGNOFF PASS
+     - +12.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,135
