@@ -49,6 +49,9 @@ The correlation lines of this run::
     grt          1000    +4.1    +0.9   +27.3   +30.4       7   +23.4       6
     CHECK slack_correlation PASS 23.4 25
 
+Our own checks on this run: ``CHECK scan_flush PASS 0 0`` on the routed lane, and
+``CHECK vt_mix PASS 16.4 32`` over the placed top and three copies of this lane.
+
 Both correlation figures hold on this run. The margins that this run itself asks for are
 6 ps at global route and 27 ps after the tree, within the settings; placement reads up to
 229 ps optimistic at the few inputs that take hold buffers at the tree (99th percentile
