@@ -87,6 +87,16 @@ the fast one; area is placed standard-cell area.
      - 
      - 
      - 
+   * - r07
+     - 07ff2f7
+     - pronghorn_ecc
+     - clock tree
+     - +42.9
+     - 
+     - +9.7 (10 ps margin)
+     - 
+     - 
+     - 
    * - r08
      - eb99912
      - row_lane

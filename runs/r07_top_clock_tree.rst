@@ -1,12 +1,11 @@
-r07: designed clock tree at the top (not finished)
-==================================================
+r07: designed clock tree at the top (first pass, goal not met)
+==============================================================
 
-Each try was run from the placed top (``3_place.odb`` of the r06 placement) in a work
-folder of its own, through ``make do-4_1_cts`` with the hook scripts named below, or with
-the post-tree script sourced on a finished tree in a separate OpenROAD session. The tree
-was judged with ``scripts/clock_report.tcl`` on placement parasitics with the clock wires
-on M5. No try has reached a full repair yet, so there is no hold-buffer count in this
-record.
+Every try started from the r06 placement (``3_place.odb``) in a work folder of its own and
+ran ``make do-4_1_cts`` with the hook scripts named below. Where a try is marked "session",
+the post-tree script was sourced on a finished tree in a separate OpenROAD session at the
+slow corner, without repair. The trees were judged with ``scripts/clock_report.tcl`` on
+placement parasitics with the clock wires on M5.
 
 Held macro pins and M5 clock wires
 ----------------------------------
@@ -19,40 +18,36 @@ then puts only the 48 clock gates on its macro tree::
     [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 2828 sinks.
 
 Without the SRAMs and lanes, that macro tree balances the gates well. Every gated group
-lands between 382 and 414 ps, inside the spread of the free registers (385 to 431 ps).
-Most of the remaining skew comes from about 20 leaves in the SRAM pin channels of the
-north row (x 96 to 200 um, y 150 to 165 um), whose registers arrive 25 to 30 ps after the
-mean. Their leaf buffers drive 42 um of channel, and their inputs already arrive late. The
-``-balance_levels`` option gave the same tree to the picosecond.
+lands between 382 and 414 ps, inside the spread of the free registers (385 to 431 ps), so
+core_clk falls from 328 ps to 50 ps of skew with no other change. ``-balance_levels`` gave
+the same tree to the picosecond. Most of the remaining skew comes from seven leaves in the
+pin channel between banks 1 and 2 of page 0 (x 96 to 103 um, y 150 to 164 um), whose
+registers arrive 25 to 30 ps after the mean, and from a few gates up to 20 ps early.
 
-The figures below were read with our own walk of the tree (mean of early and late
-arrival), because the clock report stops on the unclocked SRAM pins of this database.
-Slack on this database is not meaningful for the same reason (-256 ps setup, -432 ps
-hold before repair).
+Hanging the macro pins
+----------------------
 
-Trimming the groups and hanging the macro pins
-----------------------------------------------
+``flow/scripts/cts_pronghorn_ecc_post.tcl`` keeps that tree. It adds BUFx2 delay buffers
+(27 ps each at SS) in front of every leaf buffer or clock gate whose registers are early
+by half a step or more. It then hangs each SRAM and lane clock pin from the register tree
+through a branch of its own, a BUFx4 at the tap and a BUFx12f at the pin, aimed 75 ps (SRAM)
+or 188 ps (lane) before the register mean. A pin that lands early gets delay buffers, and
+one that lands late is hung again from an earlier net, for up to four rounds. Finally it
+sources ``flow/scripts/post_cts.tcl``.
 
-``flow/scripts/cts_pronghorn_ecc_post.tcl`` treats every leaf buffer and clock gate as a
-group and moves its entry pin towards the clock's mean. An early group gets BUFx2 delay
-buffers and a late one is hung from an earlier net of the register tree through a buffer
-of its own. The SRAM and lane pins are then hung from the finished tree 75 ps and 188 ps
-before the mean. We sourced it on the held-pin tree and ran the clock report on the
-result.
+Three things had to change before the SRAM pins came near the window:
 
-It does not converge, and it makes the registers worse:
+- The SRAM clock pin is 25 fF. A BUFx4 alone drove it with 103 ps of slew and 100 ps of
+  delay.
+- A BUFx12f at the pin, fed straight from the tap net, put its 2.3 fF and the long wire on
+  the tree. Nine of them on the north trunk made the registers there 35 ps late. The BUFx4
+  at the tap carries 0.5 fF.
+- Moving late leaves one buffer up the tree made them early, but loaded their new net and
+  made their neighbours later still (61 ps of skew against 54 ps without it). The step was
+  dropped, so the late channel leaves stay late.
 
-- One BUFx2 delay buffer adds about 27 ps at the slow corner, not the 15 ps first assumed,
-  so the first tries overshot every group. With the step corrected, 7 to 12 groups still
-  moved in every round, and the mean rose from 407 to 415 ps.
-- A late group hung from an earlier net lands wherever the chosen net's wire takes it.
-  The tap is picked by arrival alone, with a flat 25 ps for the buffer and its wire, and a
-  long unbuffered wire to the sink costs far more.
-- The SRAM clock pin is 25 fF. A BUFx4 at the macro's centre drove it with 103 ps of slew
-  and 100 ps of delay. With a BUFx12f at the pin, banks 0 to 3 of page 0 came to 56 to 62
-  ps early, but the other 14 SRAMs stayed late, from 14 to 84 ps after the mean. No net of
-  the tree within 40 um of those pins arrives early enough, and the fallback picks far
-  nets.
+Results
+-------
 
 .. list-table::
    :header-rows: 1
@@ -61,50 +56,97 @@ It does not converge, and it makes the registers worse:
      - core_clk registers (ps)
      - Skew
      - Port registers from the mean
-     - SRAM clock early
+     - SRAM clock early (in window)
+     - Lane pins before the mean
      - ch_clk skew
    * - r06 stock tree
      - 310 to 639
      - 328 ps
      -
      - -120 to +29 ps
+     -
      - 117 ps
-   * - Held pins, M5 wires, stock builder
+   * - Held pins, M5 wires
      - 381 to 431
      - 50 ps
-     - not read
-     - pins not connected
+     -
+     - not connected
+     - not connected
      - 14 ps
-   * - Same, ``-balance_levels``
-     - 381 to 431
-     - 50 ps
-     - not read
-     - pins not connected
+   * - Session, final post script
+     - 383 to 438
+     - 54 ps
+     - 11.1 ps
+     - 10.5 to 87.8 ps (13 of 18)
+     - 184 to 190 ps
      - 14 ps
-   * - Held pins, then trimming and hanging
-     - 386 to 463
-     - 78 ps
-     - 23.7 ps
-     - -84 to +62 ps
+   * - Flow with repair, final scripts
+     - 366 to 424
+     - 58 ps
+     - 10.6 ps
+     - -6.6 to 115.6 ps (9 of 18)
+     - 159 to 225 ps
      - 14 ps
 
-The clock report on the last try ended with::
+Repair in the full flow run. Setup is the slow corner and hold the fast one, from the
+flow's own ``report_worst_slack``. The hold margin was set on the make command line
+(``HOLD_SLACK_MARGIN``) for these two runs only.
 
-    CHECK clock_report FAIL -84.0..61.8 60..90
+.. list-table::
+   :header-rows: 1
 
-The lanes came 124 ps, 124 ps and 192 ps before the mean, against the 188 ps that their
-insertion asks for.
+   * - Run
+     - Hold margin
+     - Endpoints below margin
+     - Hold buffers
+     - Worst setup, hold after repair
+   * - r06 stock tree
+     - 20 ps
+     - 7,952
+     - 8,326, stopped (RSZ-0060)
+     -
+   * - Post script with the move up
+     - 20 ps
+     - 6,275
+     - 8,322, stopped (RSZ-0060)
+     -
+   * - Final scripts
+     - 10 ps
+     - 3,071
+     - 4,291
+     - +42.9 ps, +9.7 ps
+   * - Final scripts
+     - 0 ps
+     - 1,624
+     - 1,803
+     - +42.9 ps, -1.0 ps
+
+Before repair, the worst setup slack was -55.5 ps (on the RS encoder gate enables), and
+resizing 16 cells brought it to +42.9 ps. The worst hold slack before repair was -53 ps,
+and nearly all of the endpoints below margin are scan inputs (``SI``) fed by a neighbouring
+flop. With 20 ps of margin the tree cannot make that count modest, since it is about one
+buffer per scan hop whatever the skew. The flow stops at RSZ-0060 with the configured
+margin, so the tree step fails as it did in r06.
+
+The clock report failed on every try::
+
+    CHECK clock_report FAIL -6.6..115.6 60..90
 
 Open points
 -----------
 
-- The trimming step should go, or be limited to the north channel leaves, since the tree
-  builder's own gate balance is already within the free registers' spread.
-- The SRAM pins need an early branch of their own, built along each SRAM row from a trunk
-  net near 300 ps, instead of taps picked one pin at a time.
-- The lane abstract gives a clock tree path of 153 to 177 ps (rise), below the 188 ps
-  measured on the routed lane. The target should be settled against the view that the
-  top times with.
-- A full run with repair (``post_cts.tcl``) was started with these scripts and had not
-  finished when this record was written. The worst slack and hold-buffer count after
-  repair are not known.
+- The hook measured a core_clk mean of 345 ps inside the flow, while the clock report read
+  385 ps on the database that the flow wrote, and 407 ps inside the standalone session on
+  the same tree. The same script placed the SRAM and lane pins well in the session and
+  worse in the flow, so the hook's timing in the flow session differs from the report's.
+  We did not find why. The SDC that the flow writes after placement has no derates, but
+  reading the project's SDC in the hook left its figure at 345.0 ps, so that is not the
+  cause. Its arrivals should be taken at the slow corner alone, as the report
+  takes them, before the offsets are trusted.
+- The late leaves in the page 0 pin channel set the skew (about 54 ps against the goal of
+  about 40 ps). They need their own branch from an earlier net, or a split of the
+  channel's leaf clusters, not a move to the parent net.
+- The lane abstract gives a clock tree path of 153 to 177 ps (rise), below the 188 ps of
+  the routed lane. The target should be settled against the view that the top times with.
+- The hold margin is a setting of ``flow/pronghorn_ecc/config.mk`` and was not changed
+  there. Sign-off's hold check at FF has not been run on any of these trees.

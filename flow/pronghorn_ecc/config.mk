@@ -56,9 +56,14 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 
 # CLOCK TREE
+# The SRAM and lane clock pins are held off the net while the tree is built, then hung on
+# branches of their own (SRAMs early for their hold, lanes early by their insertion). The
+# post hook ends with the shared post_cts.tcl. Hold repairs to 10 ps here: nearly every
+# endpoint under margin is a scan input fed by its neighbour, and 20 ps ran out of buffers.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/cts_pronghorn_ecc_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_pronghorn_ecc_post.tcl
+export HOLD_SLACK_MARGIN      = 10
 
 # STAGE MARGINS
 # Taken from the lane's correlation (see the lane's configuration) until the routed top has
