@@ -75,6 +75,30 @@ so the KLayout technology and layer files, LEFs, GDS and Liberty stay where
 - Routing. Signals route on M2 to M7, and M1 holds cell pins and rails. M8 and M9 carry
   only the power grid. They have no resistance in the stock ``setRC.tcl``, which stops IR
   analysis (PSM-0021), so the kit adds the extraction rules' values.
+- Layer RC. ``setRC.tcl`` ends with ``flow/kit/layer_rc_asap7.tcl``, the per-layer and
+  per-wire figures fitted to the OpenRCX extraction of the routed lane by
+  ``scripts/fit_layer_rc.py``. Its later ``set_layer_rc`` and ``set_wire_rc`` lines replace
+  the stock estimates and keep the stock via resistances. The fit, its checks and the stage
+  margins drawn from it are in the correlation chapter.
+
+Clock tree at the top
+---------------------
+
+The tree builder puts clock gates, SRAMs and hardened blocks on one macro tree and
+balances that tree only loosely against the register tree. At the top, with 48 clock gates,
+18 SRAMs and three lanes, the stock tree spread core_clk over 310 to 639 ps. So the top's
+hooks work round it:
+
+- Before the tree (``cts_pronghorn_ecc_pre.tcl``), the clock wires are estimated on M5 and
+  the SRAM and lane clock pins are taken off ``core_clk``. The builder then balances the
+  gates within the free registers' spread.
+- After the tree (``cts_pronghorn_ecc_post.tcl``), each SRAM pin is hung on a branch of its
+  own 75 ps before the mean register arrival, which meets the SRAM's 50 ps hold by the
+  offset, and each lane pin early by the lane's 188 ps insertion delay. Early groups get
+  delay buffers. The script ends with the shared ``post_cts.tcl``.
+
+The first pass gives 58 ps of core_clk skew, and half the SRAM pins inside their window
+(run r07). The lane keeps the stock tree, which gives it 14 ps of skew.
 
 Synthesis
 ---------
