@@ -107,3 +107,13 @@ the fast one; area is placed standard-cell area.
      - 0
      - 0
      - 1,135
+   * - r09
+     - 7470361
+     - pronghorn_ecc
+     - global route
+     - +7.7
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 
