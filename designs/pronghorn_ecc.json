@@ -63,7 +63,8 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_channel",
-      "+test=host_errors"
+      "+test=host_errors",
+      "+test=reset_phases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,9 +115,10 @@ Release
 
 A domain that has not yet seen the other domain held waits for it. This happens only
 after a short pulse, and it keeps a domain from running while the other still holds
-stale FIFO pointers. With the shortest allowed pulse (four ``ch_clk`` cycles) the core
-logic runs again by core edge 7 and the channel logic by channel edge 4 after the rise,
-within the eight cycles that the interface allows.
+stale FIFO pointers. The interface asks for pulses of eight ``ch_clk`` cycles. After the
+first reset the sequence also works with pulses down to four ``ch_clk`` cycles, which the
+bench uses as margin, and then the core logic runs again by core edge 7 and the channel
+logic by channel edge 4 after the rise, within the eight cycles that the interface gives.
 
 Each domain keeps the fact that the other was held in a flag of its own
 (``core_remote_seen``, ``ch_remote_seen``) until it leaves the held step. The other domain
@@ -142,7 +143,7 @@ Crossings
    * - ``core_rst_n``, ``ch_rst_n``
      - pin to both
      - Each bit enters its own synchronizer first stage (``u_core_inputs``,
-       ``u_ch_inputs``). The minimum pulse of four ``ch_clk`` cycles is seen by both.
+       ``u_ch_inputs``). A pulse of four ``ch_clk`` cycles or more is seen by both.
    * - closed and held flags
      - core to ch, ch to core
      - Single-bit levels from flip-flops into synchronizers (``u_core_remote``,

@@ -270,6 +270,12 @@ Lanes      Profile  Cycles a codeword   Budget  First codeword done  Chain      
 Throughput holds with margin at every lane count. No two lanes read one bank in a cycle
 (R1), rows leave one a cycle in row order (R6), and the stage chain takes 6 cycles (R10).
 
+The model is a bound on the design for PROFILE_3 only. Its lanes take a new row in the
+cycle after the last read of the previous one, while the row lane's ``lane_ready`` returns
+two cycles after its last word. Where the lanes set the pace (profiles 0 to 2) the design
+is up to 20% slower than the model, and still inside the budget (the bench's schedule
+bound in the verification chapter).
+
 Note that the release-to-done figure exceeds 7 cycles in many cases. There the first
 redundancy row was started late, because every lane held a row waiting for a forced
 syndrome, and its own data finish ended after the forced syndrome arrived. On PROFILE_3 at

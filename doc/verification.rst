@@ -18,7 +18,7 @@ Structure
    * - File
      - Contents
    * - ``tb/pronghorn_ecc_tb.sv``
-     - Clocks, resets, the host driver and the seven runs
+     - Clocks, resets, the host driver and the eight runs
    * - ``tb/host_checker.sv``
      - A model of the ingest rules (configuration beats, pages, short and long pages,
        restart), checks of ``host_tready``, ``host_restart``, ``host_error`` and
@@ -31,7 +31,8 @@ Structure
    * - ``tb/bench_pkg.sv``
      - The page data generator and the redundancy word count
    * - ``tb/gen_vectors.py``
-     - Writes ``tb/vectors/`` from ``tests/cases/pages.csv`` with the reference model
+     - Writes ``tb/vectors/`` from ``tests/cases/pages.csv`` with the reference model and
+       the schedule model
 
 Page data and expectations
 --------------------------
@@ -40,9 +41,11 @@ Every page that the bench sends is a numbered entry of ``tests/cases/pages.csv``
 profile and a codeword count. Word *k* (0 to 255) of codeword *c* of page *n* is the
 (*k* + 1)th output of xorshift64 (shifts 13, 7 and 17), seeded with
 splitmix64(16 *n* + *c*) with bit 0 set. The SystemVerilog and Python versions are
-identical, so the vector files hold only the redundancy words. ``tb/vectors/pages.hex``
-gives each page's profile, codeword count, redundancy word count and first line in
-``tb/vectors/redundancy.hex``.
+identical, so the vector files hold only the redundancy words and two tables.
+``tb/vectors/pages.hex`` gives each page's profile, codeword count, redundancy word count
+and first line in ``tb/vectors/redundancy.hex``. ``tb/vectors/schedule.hex`` gives, for 3
+to 6 lanes, the cycles from the first row start to the last row release of the page
+encoded alone in the schedule model (``pronghorn.schedule``).
 
 The generator takes the redundancy from ``encode_codeword`` and also runs each page
 through the stream model (``pronghorn.encoder``), so that the framing that the bench
@@ -66,7 +69,9 @@ handshake seen there completes at the next rising edge. This avoids any race bet
 bench and the design at the clock edge, in RTL and in zero-delay netlists.
 
 Nothing is judged before the first reset has acted, because gate-level runs start from
-random states. Every run starts with both resets low for eight ``ch_clk`` cycles.
+random states. Every run starts with both resets low for 8.9 ``ch_clk`` cycles. When a
+reset makes the driver give up a beat, it drops ``host_tvalid`` at once, so that the block
+cannot take the same beat twice while its port closes.
 
 Checks
 ------
@@ -139,12 +144,14 @@ The harness adds ``+period_ns=0.943`` to each entry. ``ch_clk`` runs at 2.222 ns
      - ``FIGURE codeword_cycles``, ``FIGURE row_lanes`` and
        ``FIGURE channel_idle_cycles``. The cycles of ``host_encoding`` per codeword must
        lie between 256 / ``ROW_LANES`` (the lanes' read time) and 768 / ``ROW_LANES``,
-       and the channels must never idle between their first and last word.
+       and the channels must never idle between their first and last word. The
+       ``host_encoding`` cycles of the three pages must not exceed the sum of their
+       schedule model figures.
    * - ``+test=profiles``
      - One page of each profile (0 to 3, with 2, 1, 3 and 2 codewords), each sent and
        drained alone
      - Each page's ``host_encoding`` cycles within the same bounds, and the block quiet
-       after each page
+       after each page. The profile 3 page within its schedule model figure.
    * - ``+test=back_to_back``
      - Five pages at the full host rate, profiles 2, 0, 3, 1, 2 and 5, 1, 6, 2, 3
        codewords, each configuration beat directly after the previous page
@@ -183,6 +190,66 @@ The harness adds ``+period_ns=0.943`` to each entry. ``ch_clk`` runs at 2.222 ns
        beats must leave the page being filled and the pending configuration unchanged,
        which the redundancy of the following pages shows. Two short pages in a row must
        free their buffers, or the next pages stall.
+   * - ``+test=reset_phases``
+     - 24 resets in mid-traffic on pages 39 and 40, taking ``core_rst_n`` and
+       ``ch_rst_n`` in turn. Each falls at a random point within three ``ch_clk``
+       periods after channel 1 has sent a random number of words (0 to 399), and lasts
+       4 to 9 ``ch_clk`` cycles. Every third one holds its input low for 7 to 9 cycles
+       while the other input pulses low for four cycles inside it. Channel 0 is
+       always ready, random or held before each reset. Two resets in four end with a
+       configuration beat waiting, the others with data beats.
+     - As for ``reset_core``, after every reset, with page 41 as the page after it.
+       No reset input changes within 5 ps of an edge of either clock, where the bench
+       and the design could count different edges.
+
+Schedule bound
+~~~~~~~~~~~~~~
+
+The interface's limit of 768 / ``ROW_LANES`` cycles a codeword still holds when one lane
+never takes a row, so we also hold the workload and the profile 3 page of ``profiles`` to
+the schedule model of the code chapter. For every page of ``tests/cases/pages.csv``,
+``gen_vectors.py`` runs ``pronghorn.schedule.simulate`` on the page alone at 3 to 6 lanes
+and writes the cycles from its first row start to its last row release.
+
+The bound is applied to profile 3 only. The model's lanes take a new row in the cycle
+after the last read of the previous one, while the row lane's ``lane_ready`` returns two
+cycles after its last word and the dispatcher decides a cycle ahead. Where the lanes set
+the pace (profiles 0 to 2) the design is therefore slower than the model. For profile 3
+the stage waits set the pace, and the model's data finish of 8 + 2 *t* cycles is longer
+than the lane's. At three lanes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Pages
+     - Profile, codewords
+     - Model cycles
+     - ``host_encoding`` cycles
+   * - 0 to 2 (``workload``)
+     - 3, 3 x 8
+     - 3,675
+     - 3,288
+   * - 3 (``profiles``)
+     - 0, 2
+     - 223
+     - 268
+   * - 4 (``profiles``)
+     - 1, 1
+     - 134
+     - 152
+   * - 5 (``profiles``)
+     - 2, 3
+     - 369
+     - 412
+   * - 6 (``profiles``)
+     - 3, 2
+     - 325
+     - 300
+
+We also built the bench in scratch copies of the RTL with ``ROW_LANES`` set to 4, 5 and
+6, because the bench may not override parameters. Every run passed, and the workload took
+2,649, 2,412 and 1,980 cycles against model figures of 2,907, 2,715 and 2,331.
 
 The runs cover the review findings as follows.
 
@@ -204,9 +271,9 @@ The runs cover the review findings as follows.
      - ``workload``
      - Channel idle count over three pages with both channels ready
    * - R8, R13
-     - ``reset_core``, ``reset_channel``
-     - Each reset 5 ps before an edge of its own clock and of the other clock, closing
-       and edge rules
+     - ``reset_core``, ``reset_channel``, ``reset_phases``
+     - Each reset 5 ps before an edge of its own clock and of the other clock, and at
+       random phases of both, closing and edge rules
    * - R12
      - ``reset_core``, ``reset_channel``
      - Resend after reset from a configuration beat, ``tuser`` on the first word
@@ -231,6 +298,7 @@ Not checked
 - Scan test (``test_mode`` and ``scan_en`` are held at 0) and unknown values after
   reset, which other simulations cover.
 - A page of seven codewords. Geometry 7 is configured only for a short page.
+- Clock periods other than those of the interface.
 
 Checking the checks
 -------------------
@@ -293,8 +361,28 @@ fault below failed at least one run, and with no fault every run passed.
      - ``tdata``, or error count
      - four runs, or all seven
 
-``gen_vectors.py --check`` failed on a copy of the vectors with one changed digit, and the
-bench failed on a page table with a wrong redundancy word count.
+The table above was made before ``reset_phases`` was added, which was not run with these
+faults. The schedule bound and ``reset_phases`` were seen to fail on scratch copies of the
+RTL instead, because no port wrapper can give these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault
+     - First message
+     - Runs that failed
+   * - ``lane_ready`` of lane 1 held at 0 (the lane never takes a row)
+     - above the schedule model (4,596 against 3,675 cycles in ``workload``, 404
+       against 325 for page 6)
+     - workload, profiles
+   * - Core logic reset without waiting for the channel's closed flag
+     - ``tdata`` of a word that channel 0 offered before its port closed
+     - reset_phases
+
+``gen_vectors.py --check`` failed on a copy of the vectors with one changed digit, also in
+``schedule.hex``, and the bench failed on a page table with a wrong redundancy word count
+and, with ``schedule.hex`` missing, on the missing schedule figure.
 
 Running
 -------
@@ -308,7 +396,7 @@ regenerated with ``python3 tb/gen_vectors.py`` after any change to
 Results
 -------
 
-All seven runs passed on the RTL in the tree when this chapter was written, in 0.67 s
+All eight runs passed on the RTL in the tree when this chapter was written, in 1.74 s
 of simulation in all under the harness.
 
 .. list-table::
@@ -321,47 +409,80 @@ of simulation in all under the harness.
      - Figures and counts
    * - ``workload``
      - 9 us
-     - 0.12 s
-     - ``codeword_cycles`` 111, ``row_lanes`` 4 (444 against 768),
-       ``channel_idle_cycles`` 0, 24 codewords
+     - 0.09 s
+     - ``codeword_cycles`` 137, ``row_lanes`` 3 (411 against 768),
+       ``channel_idle_cycles`` 0, 24 codewords, 3,288 ``host_encoding`` cycles against
+       3,675 in the schedule model
    * - ``profiles``
      - 5 us
      - 0.08 s
      - 8 codewords
    * - ``back_to_back``
      - 7 us
-     - 0.12 s
+     - 0.11 s
      - 17 codewords
    * - ``backpressure``
      - 15 us
-     - 0.2 s
+     - 0.21 s
      - 16 codewords
    * - ``reset_core``
      - 5 us
-     - 0.09 s
-     - 2 resets, 16 codewords queued
+     - 0.08 s
+     - 2 resets, 20 codewords queued
    * - ``reset_channel``
-     - 6 us
-     - 0.1 s
-     - 3 resets, 22 codewords queued
+     - 7 us
+     - 0.10 s
+     - 3 resets, 26 codewords queued
    * - ``host_errors``
      - 5 us
      - 0.07 s
      - 6 ``host_error`` pulses, 8 codewords
+   * - ``reset_phases``
+     - 61 us
+     - 1.02 s
+     - 24 resets, 220 codewords queued
 
-The harness's coverage check on these runs, at three lanes (commit f13b3a8), gave 99.3%
-of lines and 98.4% of branches. The uncovered points are default case items, the
-scan-mode reset bypass and the forced zero of a stage without information rows, which no
-built-in profile has (every profile starts with strength 1). The mutant check caught 26
-of 30 mutants (bar 26) and 20 of 20 control mutants. These survivors are open weaknesses
-of the bench:
+The harness's coverage check on these runs, at three lanes, gave 99.37% of lines (941 of
+947) and 98.47% of branches (387 of 393), as with the first seven runs. The uncovered
+points are default case items, the scan-mode reset bypass and the forced zero of a stage
+without information rows, which no built-in profile has (every profile starts with
+strength 1).
 
-- ``reset_control``: ``core_held`` stuck at 1, and ``core_remote_seen`` inverted. With
-  the specified clocks the host port always closes before the channel port, and no
-  reset sequence tried so far shows the difference at the ports.
-- A clock gate's test enable with ``scan_en`` stuck at 0. Functional runs hold
-  ``scan_en`` at 0, so only the scan shift simulation of the netlist can show it.
-- A lane's ``lane_ready`` with ``row_open_next`` stuck at 1. It delays row starts, which
-  the bench sees only as a slower codeword rate inside the throughput limit.
+The mutant check caught 27, 26 and 26 of 30 mutants (bar 26) and 20 of 20 control
+mutants in three runs on the same sources, against 26 of 30 before the schedule bound. The
+``lane_ready`` mutant (``row_open_next`` stuck at 1 in lane 1) is now caught in
+``profiles`` and ``workload``. The count moves between runs because of two mutants of
+the profile 2 case of ``profile_strength`` in the logic of the ``zero`` flag of
+``forced_select``. They change nothing, because every built-in profile has information
+rows at every stage, so the flag is 0 whichever profile table is read. Their proof was
+completed in some runs and ended undecided in others, where they counted as survivors and
+took the place of another mutant among the thirty.
+
+These survivors remain:
+
+- ``reset_control``: ``core_held`` stuck at 1. The channel domain then leaves reset
+  without waiting for the core logic to be held. With the specified clocks and a pulse of
+  four ``ch_clk`` cycles or more, the core logic has taken its reset, which returns its
+  FIFO write pointers to 0, at least one ``ch_clk`` edge before the channel domain could
+  leave, so the wait never decides anything. ``reset_phases`` passes with the fault, and
+  in a scratch run of 320 four-cycle resets at random phases every count of pages, words
+  and errors was the same with and without it. In scratch runs at other periods the fault
+  showed as stale words on a channel after a reset, with ``core_clk`` at 2 ns and
+  four-cycle pulses (not at 1.5 ns), and at 4 ns with eight-cycle pulses (not at 3 ns).
+  The interface fixes ``core_clk`` at 943 ps and ``ch_clk`` at 2.222 ns, so the bench
+  does not run at such periods.
+- ``reset_control``: ``core_remote_seen`` inverted, which was not among the thirty drawn
+  in our runs. The core domain then leaves reset at most one cycle after it sees its
+  inputs high, without waiting for the channel logic to be held. The core cannot write a
+  FIFO word until a new page has been filled and encoded, hundreds of cycles later, and
+  the channel domain still sees the core's held flag before it drops, so no port changes.
+  Every run passes with the fault, and so did the same scratch runs at the specified
+  periods, with ``core_clk`` from 1.2 to 4 ns and with ``ch_clk`` at 1.5 and 1.8 ns.
+- A clock gate's test enable with ``scan_en`` stuck at 0, so that it follows
+  ``test_mode`` alone. The specification defines ``scan_en`` only together with
+  ``test_mode``: both are 0 in func, and both are 1 in shift, where ``test_mode`` opens
+  every gate. Only ``scan_en`` = 1 with ``test_mode`` = 0 would tell the two apart, and
+  no behaviour is specified for it. The scan shift simulation of the netlist holds both at
+  1, so it does not show the fault either.
 
 Gate-level runs are part of the full sign-off run and are not repeated here.

@@ -11,6 +11,7 @@ module pronghorn_ecc_tb;
   localparam int ROW_LANES = pronghorn_pkg::ROW_LANES;
   localparam int QUIET_CYCLES = 32;
   localparam int DRAIN_LIMIT = 40_000;       // core cycles
+  localparam int PHASE_RESETS = 24;
 
   // CLOCKS AND RESETS
   realtime core_period = 0.943;
@@ -183,9 +184,11 @@ module pronghorn_ecc_tb;
 
   // VECTOR TABLE
   logic [31:0] page_table [0:255];
+  logic [63:0] schedule_table [0:255];      // 16 bits for each of 3 to 6 lanes, 3 lowest
 
   initial begin
     $readmemh("tb/vectors/pages.hex", page_table);
+    $readmemh("tb/vectors/schedule.hex", schedule_table);
   end
 
   function automatic int table_codewords(input int page);
@@ -195,6 +198,18 @@ module pronghorn_ecc_tb;
   function automatic int table_profile(input int page);
     return int'(page_table[page][5:4]);
   endfunction
+
+  // The schedule model's cycles from first row start to last row release for the
+  // page encoded alone.
+  task automatic schedule_cycles(input int page, output int cycles);
+    if (ROW_LANES < 3 || ROW_LANES > 6) begin
+      fail($sformatf("bench: tb/vectors/schedule.hex has no figures for %0d lanes", ROW_LANES));
+    end
+    cycles = int'(schedule_table[page][16 * (ROW_LANES - 3) +: 16]);
+    if (cycles == 0) begin
+      fail($sformatf("bench: no schedule figure for page %0d; rerun tb/gen_vectors.py", page));
+    end
+  endtask
 
   // WAITS
   // Every wait ends just after a core edge, where the host inputs may change.
@@ -312,6 +327,7 @@ module pronghorn_ecc_tb;
   task automatic send_beats(input int page, input int first, input int count, input int last_beat, input int gap_percent);
     for (int beat = first; beat < first + count; beat++) begin
       if (host_abort) begin
+        idle_host();
         return;
       end
       while (gap_percent > 0 && int'(next_random() % 100) < gap_percent) begin
@@ -403,10 +419,15 @@ module pronghorn_ecc_tb;
   task automatic run_workload();
     int codeword_cycles;
     int idle;
+    int scheduled;
+    int page_cycles;
 
     configure(0);
+    scheduled = 0;
     for (int page = 0; page < 3; page++) begin
       send_page(page);
+      schedule_cycles(page, page_cycles);
+      scheduled += page_cycles;
     end
     idle_host();
     wait_drained("workload");
@@ -417,8 +438,15 @@ module pronghorn_ecc_tb;
     $display("FIGURE codeword_cycles %0d", codeword_cycles);
     $display("FIGURE row_lanes %0d", ROW_LANES);
     $display("FIGURE channel_idle_cycles %0d", idle);
-    $display("workload: %0d codewords, %0d host_encoding cycles, channel idle cycles %0d and %0d",
-             host.codewords_accepted, host.encoding_cycles, channel0.idle_cycles, channel1.idle_cycles);
+    $display("workload: %0d codewords, %0d host_encoding cycles against %0d in the schedule model, channel idle cycles %0d and %0d",
+             host.codewords_accepted, host.encoding_cycles, scheduled, channel0.idle_cycles, channel1.idle_cycles);
+
+    // A lane that never takes a row still keeps the rate within 768 / ROW_LANES, but
+    // not within the schedule model's figure.
+    if (host.encoding_cycles > scheduled) begin
+      fail($sformatf("host_encoding was 1 for %0d cycles, above the %0d of the schedule model at %0d lanes",
+                     host.encoding_cycles, scheduled, ROW_LANES));
+    end
 
     if (codeword_cycles * ROW_LANES > 768) begin
       fail($sformatf("%0d core cycles a codeword at %0d lanes, above 768 / ROW_LANES", codeword_cycles, ROW_LANES));
@@ -432,11 +460,15 @@ module pronghorn_ecc_tb;
     end
   endtask
 
-  // One page at a time, so that each page's host_encoding time stands alone.
+  // One page at a time, so that each page's host_encoding time stands alone. The
+  // schedule model bounds profile 3 only. Its lanes take the next row straight after
+  // the last read of a row, which makes it faster than the RTL where the lanes and
+  // not the stage waits set the pace.
   task automatic run_profiles();
     int start;
     int cycles;
     int codewords;
+    int scheduled;
 
     for (int page = 3; page <= 6; page++) begin
       codewords = table_codewords(page);
@@ -449,6 +481,11 @@ module pronghorn_ecc_tb;
       cycles = host.encoding_cycles - start;
       if (cycles < codewords * pronghorn_pkg::CODEWORD_WORDS / ROW_LANES || cycles > codewords * 768 / ROW_LANES) begin
         fail($sformatf("page %0d: host_encoding was 1 for %0d cycles for %0d codewords", page, cycles, codewords));
+      end
+      schedule_cycles(page, scheduled);
+      if (table_profile(page) == 3 && cycles > scheduled) begin
+        fail($sformatf("page %0d: host_encoding was 1 for %0d cycles, above the %0d of the schedule model",
+                       page, cycles, scheduled));
       end
     end
   endtask
@@ -635,6 +672,112 @@ module pronghorn_ecc_tb;
     check_quiet("page after overlapping resets");
   endtask
 
+  // A reset input that changes in the same time step as a clock edge could be counted
+  // on that edge by the bench and on the next one by the design, so such changes move
+  // off the edge by a few picoseconds.
+  function automatic logic near_edge(input realtime last_edge, input realtime period);
+    realtime since;
+    since = $realtime - last_edge;
+    return since < RESET_LEAD || period - since < RESET_LEAD;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_edge(core_edge_time, core_period) || near_edge(ch_edge_time, CH_PERIOD)) begin
+      #(RESET_LEAD);
+    end
+  endtask
+
+  // With overlap the other input pulses inside the first one's pulse, which the block
+  // must take as one reset that ends when the first input rises.
+  task automatic pulse_inputs(input logic channel_reset, input logic overlap, input realtime rise);
+    if (overlap) begin
+      #(CH_PERIOD * (1.0 + real'(next_random() % 1000) / 1000.0));
+      clear_of_edges();
+      if (channel_reset) begin
+        core_rst_n = 1'b0;
+      end else begin
+        ch_rst_n = 1'b0;
+      end
+      #(4 * CH_PERIOD);
+      clear_of_edges();
+      if (channel_reset) begin
+        core_rst_n = 1'b1;
+      end else begin
+        ch_rst_n = 1'b1;
+      end
+    end
+    #(rise - $realtime);
+    clear_of_edges();
+    core_rst_n = 1'b1;
+    ch_rst_n = 1'b1;
+  endtask
+
+  // Resets at any phase of both clocks in mid-traffic, from the shortest allowed pulse
+  // up. Every third one holds one input low while the other pulses.
+  task automatic run_reset_phases();
+    logic channel_reset;
+    logic overlap;
+    logic config_waiting;
+    realtime width;
+
+    for (int index = 0; index < PHASE_RESETS; index++) begin
+      channel_reset = index[0];
+      overlap = index % 3 == 2;
+      config_waiting = index % 4 < 2;
+
+      // traffic up to a random point, channel 0 sometimes held with its FIFO full
+      case (next_random() % 3)
+        0: ch0_mode = READY_ALWAYS;
+        1: ch0_mode = READY_RANDOM;
+        default: ch0_mode = READY_HELD;
+      endcase
+      ch1_mode = next_random() % 2 == 0 ? READY_ALWAYS : READY_RANDOM;
+      start_traffic(39, int'(next_random() % 400));
+
+      // fall anywhere in three ch_clk periods, 4 to 9 cycles wide
+      #(CH_PERIOD * real'(next_random() % 3000) / 1000.0);
+      if (overlap) begin
+        width = CH_PERIOD * (7.0 + real'(next_random() % 2000) / 1000.0);
+      end else begin
+        width = CH_PERIOD * (4.0 + real'(next_random() % 5000) / 1000.0);
+      end
+      clear_of_edges();
+      host_abort = 1'b1;
+      resets++;
+      if (channel_reset) begin
+        ch_rst_n = 1'b0;
+      end else begin
+        core_rst_n = 1'b0;
+      end
+      ch0_mode = READY_ALWAYS;
+      ch1_mode = READY_ALWAYS;
+
+      // a configuration beat or data beats already valid as the reset ends
+      fork
+        pulse_inputs(channel_reset, overlap, $realtime + width);
+        begin
+          wait_traffic_stopped();
+          if (config_waiting) begin
+            configure(41);
+          end else begin
+            send_beats(FILLER_PAGE, 0, 6, 3, 0);
+          end
+        end
+      join
+      if (config_waiting) begin
+        expect_no_restart("configuration beat after a reset at a random phase");
+      end else begin
+        check_errors("data beats after a reset at a random phase");
+        expect_restart("data beats after a reset at a random phase");
+        configure(41);
+      end
+      send_page(41);
+      idle_host();
+      wait_drained("page after a reset at a random phase");
+      check_quiet("page after a reset at a random phase");
+    end
+  endtask
+
   task automatic run_host_errors();
     // data before the first configuration beat
     send_beats(FILLER_PAGE, 0, 6, 5, 0);
@@ -705,7 +848,7 @@ module pronghorn_ecc_tb;
       run_ch_clock();
     join_none
 
-    watchdog = 60_000.0;
+    watchdog = test == "reset_phases" ? 200_000.0 : 60_000.0;
     fork
       begin
         #(watchdog);
@@ -714,7 +857,7 @@ module pronghorn_ecc_tb;
     join_none
 
     // reset at start; the outputs are judged only once it has acted
-    repeat (8) @(posedge ch_clk);
+    repeat (9) @(posedge ch_clk);
     #(CH_PERIOD / 4);
     core_rst_n = 1'b1;
     ch_rst_n = 1'b1;
@@ -729,6 +872,7 @@ module pronghorn_ecc_tb;
       "reset_core":    run_reset_core();
       "reset_channel": run_reset_channel();
       "host_errors":   run_host_errors();
+      "reset_phases":  run_reset_phases();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 
