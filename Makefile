@@ -5,7 +5,10 @@ SHELL         := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
-NUM_CORES := 4
+# Threads are pinned for each level, since detailed routing repeats exactly only at one count.
+NUM_CORES_row_lane      := 4
+NUM_CORES_pronghorn_ecc := 8
+NUM_CORES               := 4
 LEVELS    := row_lane pronghorn_ecc
 
 export FLOW_HOME
@@ -43,7 +46,7 @@ kit:
 # of its inputs under build/LEVEL/stamps, rewritten only when the digest changes, so a
 # stage is redone when the content of its inputs changes and not when their dates do.
 STAMP = $(PYTHON) flow/scripts/stamp.py
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES_$(1)) \
        DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)
 results = build/$(1)/results/asap7/$(1)/base
 reports = build/$(1)/reports/asap7/$(1)/base
@@ -53,10 +56,18 @@ settings = --value '$(filter-out SCAN_STAGE=% REPORT_STAGE=% LANE_SOURCE=%,$(MAK
 
 # Views of the hardened lane that the top reads.
 LANE_ABSTRACT := build/row_lane/abstract
-LANE_VIEWS    := $(LANE_ABSTRACT)/row_lane.lef $(LANE_ABSTRACT)/row_lane_slow.lib \
+LANE_VIEWS    := $(LANE_ABSTRACT)/row_lane.lef $(LANE_ABSTRACT)/row_lane.gds $(LANE_ABSTRACT)/row_lane_slow.lib \
                  $(LANE_ABSTRACT)/row_lane_typical.lib $(LANE_ABSTRACT)/row_lane_fast.lib
 level_views    = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS) $(call results,row_lane)/scan_chains.txt)
 lane_prerequisites = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS))
+
+# Hook scripts of each level, by the stage that reads them.
+floorplan_scripts_row_lane      := flow/scripts/io_row_lane.tcl flow/scripts/pdn_row_lane.tcl
+floorplan_scripts_pronghorn_ecc := flow/scripts/floorplan_pronghorn_ecc.tcl flow/scripts/io_pronghorn_ecc.tcl \
+                                   flow/scripts/pdn_pronghorn_ecc.tcl
+cts_scripts_pronghorn_ecc       := flow/scripts/cts_pronghorn_ecc_pre.tcl flow/scripts/cts_pronghorn_ecc_post.tcl \
+                                   flow/scripts/clock_branches.tcl
+eco_scripts_pronghorn_ecc       :=
 
 define stage_rules
 # $(1) SYNTHESIS
@@ -75,7 +86,7 @@ synth-$(1): $(call results,$(1))/1_2_yosys.v
 # $(1) FLOORPLAN
 build/$(1)/stamps/floorplan: build/$(1)/stamps/synth $(call lane_prerequisites,$(1)) FORCE
 	@$$(STAMP) $$@ build/$(1)/stamps/synth flow/$(1)/config.mk flow/$(1)/floorplan.mk flow/constraints/$(1).sdc \
-	  flow/scripts/scan_swap.tcl flow/scripts/scan_common.tcl 'flow/scripts/*_$(1).tcl' $$(call level_views,$(1)) $$(settings)
+	  flow/scripts/scan_swap.tcl flow/scripts/scan_common.tcl $$(floorplan_scripts_$(1)) $$(call level_views,$(1)) $$(settings)
 
 $(call results,$(1))/2_floorplan.odb: build/$(1)/stamps/floorplan | $(call results,$(1))/1_2_yosys.v
 	$$(call orfs,$(1)) do-1_synth do-floorplan
@@ -109,7 +120,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level))))
 define back_end_rules
 # $(1) CLOCK TREE
 build/$(1)/stamps/cts: build/$(1)/stamps/place FORCE
-	@$$(STAMP) $$@ build/$(1)/stamps/place flow/scripts/post_cts.tcl $$(settings)
+	@$$(STAMP) $$@ build/$(1)/stamps/place flow/scripts/post_cts.tcl $$(cts_scripts_$(1)) $$(settings)
 
 $(call results,$(1))/4_cts.odb: build/$(1)/stamps/cts | $(call results,$(1))/3_place.odb
 	$$(call orfs,$(1)) do-cts
@@ -131,15 +142,26 @@ grt-$(1): $(call results,$(1))/5_1_grt.odb
 build/$(1)/stamps/route: build/$(1)/stamps/grt FORCE
 	@$$(STAMP) $$@ build/$(1)/stamps/grt $$(settings)
 
-$(call results,$(1))/5_route.odb: build/$(1)/stamps/route | $(call results,$(1))/5_1_grt.odb
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(call results,$(1))/5_3_fillcell.odb: build/$(1)/stamps/route | $(call results,$(1))/5_1_grt.odb
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell
+
+# $(1) ECO
+# A level with an ECO script (eco_scripts_LEVEL, the script first) runs it on the routed
+# database, which then stands as 5_route.odb. Without one the routed database is copied.
+build/$(1)/stamps/eco: build/$(1)/stamps/route FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/route $$(eco_scripts_$(1)) $$(settings)
+
+$(call results,$(1))/5_route.odb: build/$(1)/stamps/eco | $(call results,$(1))/5_3_fillcell.odb
+	$(if $(eco_scripts_$(1)),$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(firstword $(eco_scripts_$(1))) RUN_LOG_NAME_STEM=5_4_eco \
+	  && cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb,$$(call orfs,$(1)) do-5_route)
+	$$(call orfs,$(1)) do-5_route.sdc
 
 .PHONY: route-$(1)
 route-$(1): $(call results,$(1))/5_route.odb
 
 # $(1) FINISH AND GDS
-build/$(1)/stamps/final: build/$(1)/stamps/route FORCE
-	@$$(STAMP) $$@ build/$(1)/stamps/route $$(settings)
+build/$(1)/stamps/final: build/$(1)/stamps/eco FORCE
+	@$$(STAMP) $$@ build/$(1)/stamps/eco $$(settings)
 
 $(call results,$(1))/6_final.odb: build/$(1)/stamps/final | $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) do-finish do-gds
@@ -167,6 +189,7 @@ $(LANE_VIEWS) &: build/row_lane/stamps/abstract
 	  cp $(call results,row_lane)/row_lane_$$corner.lib $(LANE_ABSTRACT)/; \
 	done
 	cp $(call results,row_lane)/row_lane.lef $(LANE_ABSTRACT)/
+	cp $(call results,row_lane)/$(LANE_SOURCE).gds $(LANE_ABSTRACT)/row_lane.gds
 	# The abstract blocks M6 over the whole lane; only its supply stripes are there, and
 	# they stay as pins, so top nets can cross the lane on M6.
 	$(PYTHON) flow/scripts/lef_drop_obs.py $(LANE_ABSTRACT)/row_lane.lef M6
@@ -207,10 +230,10 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 early: early-row_lane early-pronghorn_ecc
 
 early-row_lane: gplace-row_lane
-	$(SIGNOFF) run signoff/row_lane.toml --early $(call results,row_lane)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/row_lane.toml --early $(call results,row_lane)/3_3_place_gp.odb --out build/early/row_lane
 
 early-pronghorn_ecc: synth-pronghorn_ecc
-	$(SIGNOFF) run signoff/pronghorn_ecc.toml --early $(call results,pronghorn_ecc)/1_2_yosys.v
+	$(SIGNOFF) run signoff/pronghorn_ecc.toml --early $(call results,pronghorn_ecc)/1_2_yosys.v --out build/early/pronghorn_ecc
 
 # CI FLOW
 CI_MODES := implementation func shift
@@ -224,11 +247,30 @@ ci-flow: gplace-row_lane
 	done
 	$(MAKE) --no-print-directory scan-check-row_lane
 
+# LAYER RC FIT
+# Writes flow/kit/layer_rc_asap7.tcl, which is committed, from both routed levels. The
+# stock figures are the platform's, since the kit's copy already holds the fitted lines.
+level_rc = $(1) $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
+           $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc
+
+.PHONY: rc-fit
+rc-fit:
+	$(PYTHON) scripts/fit_layer_rc.py --stock $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  $(foreach level,$(LEVELS),--level $(call level_rc,$(level))) \
+	  --source "row_lane and pronghorn_ecc (6_final)" --scratch build/rcfit/fit
+
 # FULL SIGN-OFF
 # Every level from its sources to GDS, then signoff on each and the project's own checks.
-.PHONY: signoff
-signoff: final-row_lane lane-abstract final-pronghorn_ecc
+# With make -j2 the lane's sign-off runs while the top is built.
+.PHONY: signoff signoff-row_lane signoff-pronghorn_ecc
+signoff: signoff-row_lane signoff-pronghorn_ecc
 	bash scripts/signoff_all.sh
+
+signoff-row_lane: final-row_lane
+	-$(SIGNOFF) run signoff/row_lane.toml -j 4 > build/signoff_row_lane.log 2>&1
+
+signoff-pronghorn_ecc: lane-abstract final-pronghorn_ecc
+	-$(SIGNOFF) run signoff/pronghorn_ecc.toml -j 8 > build/signoff_pronghorn_ecc.log 2>&1
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed top, for chip

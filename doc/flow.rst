@@ -5,8 +5,11 @@ Both levels go through OpenROAD-flow-scripts (ORFS) with our own kit set-up, hoo
 constraints. ``row_lane`` is hardened first and placed at the top as a macro, read through
 its abstract LEF and Liberty views. Each level has its ORFS configuration in
 ``flow/LEVEL/config.mk``, which includes the floorplan settings in
-``flow/LEVEL/floorplan.mk``, and its ORFS work folder in ``build/LEVEL/``. Every tool runs
-with four threads.
+``flow/LEVEL/floorplan.mk``, and its ORFS work folder in ``build/LEVEL/``. The lane runs with
+four threads and the top with eight. Detailed routing repeats exactly only at one thread
+count, so the counts are fixed in the Makefile and are not a make setting. Each ORFS call
+runs with ``-j1``, because ``make -j2 signoff`` runs the lane's sign-off beside the top's
+build and ORFS steps named together must not run in parallel.
 
 Stages
 ------
@@ -99,6 +102,17 @@ hooks work round it:
 
 The first pass gives 58 ps of core_clk skew, and half the SRAM pins inside their window
 (run r07). The lane keeps the stock tree, which gives it 14 ps of skew.
+
+ECO stage
+---------
+
+The route stage ends in ``5_3_fillcell.odb``. A level that names ECO scripts in the
+Makefile (``eco_scripts_LEVEL``) runs the first on that database, keyed on the scripts'
+content, and its ``5_4_eco.odb`` stands as ``5_route.odb``. Otherwise the routed database
+is copied, as in the stock flow. No level has an ECO script yet. The first trial on the
+routed top, which trimmed the SRAM clock branches on extracted wires, is recorded in run
+r10. It showed that an incremental detailed route keeps the old wires beside the new
+guides, so the script must destroy every wire and route from the guides again.
 
 Synthesis
 ---------

@@ -348,6 +348,9 @@ def main():
     parser.add_argument("--spef", default=f"{RESULTS}/6_final.spef")
     parser.add_argument("--grt-odb", default=f"{RESULTS}/5_1_grt.odb")
     parser.add_argument("--grt-sdc", default=f"{RESULTS}/5_1_grt.sdc")
+    parser.add_argument("--level", nargs=5, action="append", default=[],
+                        metavar=("NAME", "ODB", "SPEF", "GRT_ODB", "GRT_SDC"),
+                        help="a level to fit on, in place of --odb, --spef, --grt-odb and --grt-sdc; repeatable")
     parser.add_argument("--stock", default=STOCK_RC)
     parser.add_argument("--out", default="flow/kit/layer_rc_asap7.tcl")
     parser.add_argument("--scratch", default="build/rcfit")
@@ -359,10 +362,18 @@ def main():
     if not Path(arguments.stock).is_file():
         sys.exit(f"fit_layer_rc: no stock layer RC {arguments.stock}")
     stock, stock_wires = read_layer_rc(arguments.stock)
-    spef = read_spef(arguments.spef)
-    wires = read_wires(arguments.odb, scratch)
 
-    basis = read_basis(arguments.grt_odb, arguments.grt_sdc, arguments.stock, scratch)
+    # Each level's nets are keyed by the level's name, so that the levels' nets stay apart.
+    levels = arguments.level or [["", arguments.odb, arguments.spef, arguments.grt_odb, arguments.grt_sdc]]
+    spef, wires, basis = {}, {}, {}
+    for name, odb_path, spef_path, grt_odb, grt_sdc in levels:
+        prefix = f"{name}/" if len(levels) > 1 else ""
+        level_scratch = scratch / name if name else scratch
+        level_scratch.mkdir(parents=True, exist_ok=True)
+        spef.update({prefix + key: value for key, value in read_spef(spef_path).items()})
+        wires.update({prefix + key: value for key, value in read_wires(odb_path, level_scratch).items()})
+        basis.update({prefix + key: value for key, value in read_basis(grt_odb, grt_sdc, arguments.stock,
+                                                                        level_scratch).items()})
 
     layers, samples = fit(wires, basis, spef, stock)
     physical = physical_fit(wires, spef, stock, samples)

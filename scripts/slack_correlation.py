@@ -117,23 +117,26 @@ def main():
     parser.add_argument("--top", default="row_lane")
     parser.add_argument("--stock", default=rc.STOCK_RC)
     parser.add_argument("--scratch", default="build/rcfit/correlation")
+    parser.add_argument("--lib", action="append", default=[], help="slow Liberty of a macro; repeatable")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a macro; repeatable")
     arguments = parser.parse_args()
 
     scratch = Path(arguments.scratch)
     scratch.mkdir(parents=True, exist_ok=True)
     databases = {stage: Path(arguments.results) / f"{name}.odb" for stage, name, _, _ in STAGES}
     for path in [arguments.layer_rc, arguments.netlist, arguments.spef, arguments.sdc, arguments.stock,
-                 *databases.values()]:
+                 *databases.values(), *arguments.lib, *arguments.lef]:
         if not Path(path).is_file():
             fail(f"no {path}")
     margins = flow_margins(arguments.config)
 
     try:
-        libraries = " ".join(rc.slow_libraries())
+        libraries = " ".join(rc.slow_libraries() + [str(Path(path).resolve()) for path in arguments.lib])
     except SystemExit as error:
         fail(str(error))
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
     lefs = sorted(platform.glob("asap7_tech_1x_*.lef")) + sorted(platform.glob("asap7sc7p5t_*_1x_*.lef"))
+    lefs += [Path(path).resolve() for path in arguments.lef]
     if len(lefs) < 2:
         fail(f"no technology and cell LEF under {platform}")
     common = {"libraries": libraries, "lefs": " ".join(str(path) for path in lefs), "root": Path.cwd(), "sdc": Path(arguments.sdc).resolve(),

@@ -60,7 +60,7 @@ reason = "FIFO words, read in ch_clk only after the write pointer that covers th
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "row_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps the flops for SDFH scan flops and stitches eight chains through the lanes after global placement. The RTL ties scan_out low."
+reason = "The flow swaps the flops for SDFH scan flops and stitches eight chains through the lanes after global placement. The RTL ties scan_out low and each lane's scan_in to 0. The stitch drives a lane's scan_in from the chain, and the lane ignores it with scan_en at 0, so it is held at 0 for the comparison."

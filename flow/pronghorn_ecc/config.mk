@@ -23,6 +23,7 @@ SRAM_LEF               = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 SRAM_LIB               = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_ABSTRACT)/row_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_GDS  = $(LANE_ABSTRACT)/row_lane.gds
 
 # FLOORPLAN
 FLOORPLAN_MK ?= $(PROJECT_DIR)/flow/pronghorn_ecc/floorplan.mk
@@ -64,6 +65,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/cts_pronghorn_ecc_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_pronghorn_ecc_post.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ELECTRICAL MARGINS
+# Sign-off of the first routed top found 223 pins over the 320 ps slew limit at SS, on
+# nets whose extracted load exceeded the estimate, so repair keeps a margin.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
 
 # STAGE MARGINS
 # Taken from the lane's correlation (see the lane's configuration) until the routed top has
