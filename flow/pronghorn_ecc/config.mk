@@ -73,9 +73,11 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN  = 20
 
 # STAGE MARGINS
-# Taken from the lane's correlation (see the lane's configuration) until the routed top has
-# its own.
+# From the first routed top (r09), timed with the refitted layer RC against sign-off over
+# its 1,000 worst endpoints. The tree step's estimate was 118 ps optimistic on average, and
+# global route's at most 128 ps, which a margin of 103 ps brings within 25 ps. Placement
+# keeps the lane's figure.
 export SETUP_SLACK_MARGIN   = 50
-export CTS_SETUP_MARGIN     = 41
-export GRT_SETUP_MARGIN     = 7
+export CTS_SETUP_MARGIN     = 118
+export GRT_SETUP_MARGIN     = 103
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
