@@ -261,16 +261,17 @@ rc-fit:
 
 # FULL SIGN-OFF
 # Every level from its sources to GDS, then signoff on each and the project's own checks.
-# With make -j2 the lane's sign-off runs while the top is built.
+# With make -j2 the lane's sign-off runs while the top is built. Each run records its
+# figures in runs/signoff.csv, which is committed after a release run.
 .PHONY: signoff signoff-row_lane signoff-pronghorn_ecc
 signoff: signoff-row_lane signoff-pronghorn_ecc
 	bash scripts/signoff_all.sh
 
 signoff-row_lane: final-row_lane
-	-$(SIGNOFF) run signoff/row_lane.toml -j 4 > build/signoff_row_lane.log 2>&1
+	-$(SIGNOFF) run signoff/row_lane.toml -j 4 --record > build/signoff_row_lane.log 2>&1
 
 signoff-pronghorn_ecc: lane-abstract final-pronghorn_ecc
-	-$(SIGNOFF) run signoff/pronghorn_ecc.toml -j 8 > build/signoff_pronghorn_ecc.log 2>&1
+	-$(SIGNOFF) run signoff/pronghorn_ecc.toml -j 8 --record > build/signoff_pronghorn_ecc.log 2>&1
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed top, for chip

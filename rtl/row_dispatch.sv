@@ -52,7 +52,7 @@ module row_dispatch
   logic       tag;            // alternates from codeword to codeword
   logic [1:0] in_flight;      // codewords started and not yet released
   logic [7:0] row_first;      // W_r of the current row
-  logic [3:0] row_length;
+  logic       row_long;       // the row has 15 words, else 14
   logic [3:0] row_strength;
   logic [1:0] profile;
 
@@ -148,12 +148,23 @@ module row_dispatch
   always_ff @(posedge clk) begin
     if (encode_start) begin
       row_first <= 8'(row_first_word(0));
-      row_length <= 4'(row_words(0));
       row_strength <= profile_strength(page_profile[encode_page], 0);
     end else if (issue) begin
       row_first <= 8'(row_first_word(32'(following_row)));
-      row_length <= 4'(row_words(32'(following_row)));
       row_strength <= profile_strength(profile, 32'(following_row));
+    end
+  end
+
+  // The length is one bit with a reset. Synthesis recoded a 4-bit length register
+  // without reset as a one-hot state machine, whose all-zero power-up state gave the
+  // first row a single word.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_long <= 1'b1;
+    end else if (encode_start) begin
+      row_long <= (row_words(0) == 15);
+    end else if (issue) begin
+      row_long <= (row_words(32'(following_row)) == 15);
     end
   end
 
@@ -192,7 +203,7 @@ module row_dispatch
       if (issue && chosen[lane]) begin
         lane_address[lane] <= {codeword, row_first[7:3]};
         lane_bank[lane] <= row_first[2:0];
-        words_left[lane] <= row_length - 4'd1;
+        words_left[lane] <= row_long ? 4'd14 : 4'd13;
       end else if (continuing[lane]) begin
         {lane_address[lane], lane_bank[lane]} <= {lane_address[lane], lane_bank[lane]} + 11'd1;
         words_left[lane] <= words_left[lane] - 4'd1;

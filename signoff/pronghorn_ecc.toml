@@ -45,8 +45,8 @@ reason = "Asynchronous reset inputs. Each domain's reset_control sequence sample
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_fifo/write_gray*", "*u_fifo/write_pointer[3]*", "*u_fifo/read_gray*", "*u_fifo/read_pointer[3]*"]
-reason = "Gray-coded FIFO pointers. Synthesis merges the top Gray bit with the top bit of the binary pointer, so that register crosses too."
+from = ["*u_fifo/write_gray*", "*u_fifo/write_pointer[3]*", "*u_fifo/read_gray*"]
+reason = "Gray-coded FIFO pointers. Synthesis merges the top Gray bit of the write pointer with the top bit of the binary pointer, so that register crosses too."
 
 [[crossing]]
 scheme = "synchroniser"
