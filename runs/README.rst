@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Slack in ps, setup at the slow corner and hold at
-the fast one; area is placed standard-cell area.
+the fast one; area is placed standard-cell area. From r09 on, routed rows give sign-off's
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +111,20 @@ the fast one; area is placed standard-cell area.
    * - r09
      - 7470361
      - pronghorn_ecc
-     - global route
-     - +7.7
+     - GDS, SIGNOFF FAIL
+     - -162.7
+     - -20,520
+     - -33.6
      - 0
-     - +10.0
      - 0
+     - 5,872
+   * - r10
+     - 75a0e11 (script not kept)
+     - pronghorn_ecc
+     - ECO trial on r09, stopped in routing
+     - 
+     - 
+     - 
+     - 
      - 
      - 
