@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 SIGNOFF   ?= signoff
 # Threads are pinned for each level, since detailed routing repeats exactly only at one count.
-NUM_CORES_row_lane      := 4
+NUM_CORES_row_lane      := 8
 NUM_CORES_pronghorn_ecc := 8
 NUM_CORES               := 4
 LEVELS    := row_lane pronghorn_ecc
@@ -56,7 +56,7 @@ settings = --value '$(filter-out SCAN_STAGE=% REPORT_STAGE=% LANE_SOURCE=%,$(MAK
 
 # Views of the hardened lane that the top reads.
 LANE_ABSTRACT := build/row_lane/abstract
-LANE_VIEWS    := $(LANE_ABSTRACT)/row_lane.lef $(LANE_ABSTRACT)/row_lane.gds $(LANE_ABSTRACT)/row_lane_slow.lib \
+LANE_VIEWS    := $(LANE_ABSTRACT)/row_lane.lef $(LANE_ABSTRACT)/row_lane_slow.lib \
                  $(LANE_ABSTRACT)/row_lane_typical.lib $(LANE_ABSTRACT)/row_lane_fast.lib
 level_views    = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS) $(call results,row_lane)/scan_chains.txt)
 lane_prerequisites = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS))
@@ -163,7 +163,7 @@ route-$(1): $(call results,$(1))/5_route.odb
 build/$(1)/stamps/final: build/$(1)/stamps/eco FORCE
 	@$$(STAMP) $$@ build/$(1)/stamps/eco $$(settings)
 
-$(call results,$(1))/6_final.odb: build/$(1)/stamps/final | $(call results,$(1))/5_route.odb
+$(call results,$(1))/6_final.odb: build/$(1)/stamps/final $(if $(filter pronghorn_ecc,$(1)),$(LANE_ABSTRACT)/row_lane.gds) | $(call results,$(1))/5_route.odb
 	$$(call orfs,$(1)) do-finish do-gds
 
 .PHONY: final-$(1)
@@ -173,10 +173,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call back_end_rules,$(level))))
 
 # LANE ABSTRACT
-# The routed lane is used once it exists, else the placed one. Each Liberty corner is
-# written in a session of its own, because a session with several corners gives every
-# view the slow clock-to-output.
-LANE_SOURCE ?= $(if $(wildcard $(call results,row_lane)/6_final.odb),6_final,3_place)
+# The top is built on the routed lane. CI, which goes only through placement, sets
+# LANE_SOURCE=3_place. Each Liberty corner is written in a session of its own, because a
+# session with several corners gives every view the slow clock-to-output.
+LANE_SOURCE ?= 6_final
 
 build/row_lane/stamps/abstract: $(call results,row_lane)/$(LANE_SOURCE).odb FORCE
 	@$(STAMP) $@ $(call results,row_lane)/$(LANE_SOURCE).odb flow/constraints/row_lane.sdc \
@@ -189,13 +189,17 @@ $(LANE_VIEWS) &: build/row_lane/stamps/abstract
 	  cp $(call results,row_lane)/row_lane_$$corner.lib $(LANE_ABSTRACT)/; \
 	done
 	cp $(call results,row_lane)/row_lane.lef $(LANE_ABSTRACT)/
-	cp $(call results,row_lane)/$(LANE_SOURCE).gds $(LANE_ABSTRACT)/row_lane.gds
 	# The abstract blocks M6 over the whole lane; only its supply stripes are there, and
 	# they stay as pins, so top nets can cross the lane on M6.
 	$(PYTHON) flow/scripts/lef_drop_obs.py $(LANE_ABSTRACT)/row_lane.lef M6
 
 .PHONY: lane-abstract
 lane-abstract: $(LANE_VIEWS)
+
+# The top's GDS merge takes the routed lane's GDS.
+$(LANE_ABSTRACT)/row_lane.gds: $(call results,row_lane)/6_final.odb
+	mkdir -p $(LANE_ABSTRACT)
+	cp $(call results,row_lane)/6_final.gds $@
 
 # PLACED SLACK
 REPORT_STAGE ?= 3_place
@@ -270,7 +274,8 @@ signoff: signoff-row_lane signoff-pronghorn_ecc
 signoff-row_lane: final-row_lane
 	-$(SIGNOFF) run signoff/row_lane.toml -j 4 --record > build/signoff_row_lane.log 2>&1
 
-signoff-pronghorn_ecc: lane-abstract final-pronghorn_ecc
+# The top's levels and power checks read the lane's sign-off report.
+signoff-pronghorn_ecc: lane-abstract final-pronghorn_ecc signoff-row_lane
 	-$(SIGNOFF) run signoff/pronghorn_ecc.toml -j 8 --record > build/signoff_pronghorn_ecc.log 2>&1
 
 # HAND-OFF VIEWS

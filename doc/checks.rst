@@ -14,7 +14,7 @@ A script also fails, with ``error`` in place of the figure, when a file, a tool,
 figure or a simulation result is missing or cannot be read, or when a tool run times out
 (30 minutes for each run in the Python scripts). The Tcl scripts have no clock of their
 own, so they are run under ``timeout``, which ends a hung session with a non-zero exit.
-Scratch files go under ``build/checks/``, and OpenROAD and OpenSTA run with three threads.
+Scratch files go under ``build/checks/``, and OpenROAD and OpenSTA run with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +160,9 @@ The row_lane database after placement (``3_place.odb``, 737 flops in one chain o
 ``3_2_place_iop.odb``) it fails. The RTL's tie cell and its port buffer are left on a net
 that is still named ``scan_out``, so the written netlist has two drivers on ``scan_out``
 until placement rebuilds the port buffers. A scratch top with four copies of that lane in
-two chains (1,474 and 1,476 flops) passed in 26 s. The top has not been stitched yet, so
-no chain of it has been run.
+two chains (1,474 and 1,476 flops) passed in 26 s. The routed top of run r09, with eight
+chains of 286 to 1,585 flops that pass through the lanes' own chains, passed in about a
+minute and a half.
 
 Vt mix
 ------
@@ -199,8 +200,8 @@ The row_lane netlists fail:
      - 22.3%
      - 42.4%
 
-The scratch gate netlist of the top, which has only RVT cells, passes at 0%. The top
-itself has not been synthesized by the flow yet.
+The scratch gate netlist of the top, which has only RVT cells, passes at 0%. The routed
+top of r09 with its three lanes passes at 15.0%.
 
 Clock tree
 ----------
@@ -229,9 +230,11 @@ Without ``CLOCK_SPEF`` the wires are estimated from placement with the RC of
     CLOCK_LIBS="$(ls build/kit/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_SS_*) \
         build/kit/asap7/lib/NLDM/fakeram_256x64.lib" \
     CLOCK_RC=build/kit/asap7/setRC.tcl \
-    timeout 1800 openroad -no_init -exit -threads 3 scripts/clock_report.tcl
+    timeout 1800 openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
-No database of ours has reached clock tree synthesis yet. We ran it on a scratch design
+On the routed top of r09 it failed, with the SRAM pins 49.4 to 154.3 ps early and
+127.9 ps of core_clk skew at the registers (``-threads 4``, extracted). Before any database
+of ours had a tree, we ran it on a scratch design
 of two fakeram_256x64 and 36 registers taken through the stock flow to the tree. The stock
 tree clocks the SRAMs 3 to 4 ps late, and the check failed (``-4.1..-3.2``). With the SRAM
 clock pins moved in scratch to the net ahead of the register tree, they were 74 and 86 ps
@@ -250,15 +253,17 @@ the parasitics do not fit the netlist. The figure is the worst of setup and hold
 the modes::
 
     FLAT_NETLIST=build/signoff/pronghorn_ecc/layout/final.v \
-    FLAT_SPEF=build/signoff/pronghorn_ecc/parasitics/slow.spef \
-    FLAT_BLOCKS="row_lane build/signoff/row_lane/layout/final.v build/signoff/row_lane/parasitics/slow.spef" \
-    FLAT_SDC=flow/constraints/pronghorn_ecc.sdc FLAT_MODES="func shift" FLAT_CORNER=slow \
+    FLAT_SPEF=build/signoff/pronghorn_ecc/parasitics/SS.spef \
+    FLAT_BLOCKS="row_lane build/signoff/row_lane/layout/final.v build/signoff/row_lane/parasitics/SS.spef" \
+    FLAT_SDC=flow/constraints/pronghorn_ecc.sdc FLAT_MODES="func shift" FLAT_CORNER=SS \
     FLAT_LIBS="$(ls build/kit/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_SS_*) \
         build/kit/asap7/lib/NLDM/fakeram_256x64.lib" \
-    timeout 3600 sta -no_init -exit -threads 3 scripts/flat_timing.tcl
+    timeout 3600 sta -no_init -exit -threads 4 scripts/flat_timing.tcl
 
-The fast corner takes the ``_FF_`` Liberty and ``fast.spef``. Neither level has been
-routed yet. We ran it on a scratch top of nine registers and two copies of the routed
+The fast corner takes the ``_FF_`` Liberty and ``FF.spef``, and the typical one ``_TT_`` and
+``TT.spef``. On r09 it failed with -162.7 ps of setup at SS and -38.3 ps of hold at FF,
+where sign-off of the top alone read -162.7 and -33.6 ps. Before the levels were routed we
+ran it on a scratch top of nine registers and two copies of the routed
 scratch design above, whose top SPEF we wrote by script. It failed on these inputs:
 
 .. list-table::
@@ -290,6 +295,7 @@ failure::
 
     python3 scripts/ir_share.py
 
-No sign-off report exists yet. On reports written in scratch it passed at 0.41% and
+The top's report of r09 has no drop figure, because its power check could not run, so
+the script failed there. On reports written in scratch it passed at 0.41% and
 1.87% (2.28%), and failed at 0.92% and 2.21% (3.13%), on a report without the figure, on
 an early report and on a missing file.

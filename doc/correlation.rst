@@ -7,9 +7,10 @@ layer). We fit these figures to the OpenRCX extraction of the routed row lane an
 measure, endpoint by endpoint, how far each stage's slack is from sign-off's. The stage
 margins follow from that.
 
-Everything here was run on the row lane's first routed database
+The sections below were first run on the row lane's routed database
 (``build/row_lane/results/asap7/row_lane/base/``, run r05) and on sign-off's extraction of
-the same layout. The top is not routed yet.
+the same layout. The last section gives the first routed top (run r09) and the fit on
+both levels that followed from it.
 
 Fitting the layer RC
 --------------------
@@ -302,3 +303,74 @@ Not checked
 - Hold is not correlated.
 - Only the slow corner and func mode were timed. The fast corner uses the same extraction
   in this kit.
+
+At the top
+----------
+
+On the routed top of r09 the lane's fit failed both checks. The global-route capacitance
+was 7.75% low in total and 33.6% low on M5 (237 nets), whose figure the lane had fitted
+on 49 nets. M2 to M4, M6 and M7 were within 7.2%. The stage slacks were far more
+optimistic than in the lane, by 78 to 171 ps on average, with the refitted RC below.
+
+``make rc-fit`` now fits on both routed levels at once. Each level's nets keep their own
+names (prefixed by the level), and the rows of the least-squares fit sum over both. The
+stock figures are the platform's ``setRC.tcl``, because the kit's copy already ends with
+the fitted lines.
+
+.. list-table:: Fit on row_lane (r08) and pronghorn_ecc (r09), C in fF/um, R in ohm/um
+   :header-rows: 1
+
+   * - Layer
+     - Nets
+     - C stock
+     - C fitted
+     - R stock
+     - R fitted
+   * - M2
+     - 3,209
+     - 0.1845
+     - 0.1498
+     - 46.2
+     - 26.8
+   * - M3
+     - 2,748
+     - 0.1540
+     - 0.1469
+     - 36.3
+     - 29.5
+   * - M4
+     - 1,364
+     - 0.1894
+     - 0.1747
+     - 20.3
+     - 17.0
+   * - M5
+     - 289
+     - 0.1716
+     - 0.1710
+     - 19.3
+     - 18.8
+   * - M6
+     - 352
+     - 0.1761
+     - 0.1692
+     - 11.9
+     - 11.7
+   * - M7
+     - 144
+     - 0.1470
+     - 0.1587
+     - 12.5
+     - 12.4
+
+The placement and tree estimates became 0.200 fF/um and 26.5 ohm/um for signal nets and
+0.163 fF/um and 26.2 ohm/um for clock nets. With these figures ``slack_correlation.py`` on
+r09's own databases gave, as stage minus sign-off slack over the 1,000 worst endpoints,
++170.7 ps on average at placement (+328.8 at most), +118.0 ps after the tree (+275.5) and
++77.7 ps at global route (+127.7). On the worst path the capacitances agree within 6%, but
+sign-off's data delay is 137 ps longer than the global-route estimate, so most of the gap
+lies in wire resistance and slew. We did not find a layer figure that closes it. The top
+therefore takes its margins from this run: 118 ps after the tree (the mean) and 103 ps at
+global route, the least that brings every endpoint within 25 ps. Placement keeps 50 ps.
+These settings go through their first run in r11.
+

@@ -5,8 +5,8 @@ Both levels go through OpenROAD-flow-scripts (ORFS) with our own kit set-up, hoo
 constraints. ``row_lane`` is hardened first and placed at the top as a macro, read through
 its abstract LEF and Liberty views. Each level has its ORFS configuration in
 ``flow/LEVEL/config.mk``, which includes the floorplan settings in
-``flow/LEVEL/floorplan.mk``, and its ORFS work folder in ``build/LEVEL/``. The lane runs with
-four threads and the top with eight. Detailed routing repeats exactly only at one thread
+``flow/LEVEL/floorplan.mk``, and its ORFS work folder in ``build/LEVEL/``. Both levels run with
+eight threads. Detailed routing repeats exactly only at one thread
 count, so the counts are fixed in the Makefile and are not a make setting. Each ORFS call
 runs with ``-j1``, because ``make -j2 signoff`` runs the lane's sign-off beside the top's
 build and ORFS steps named together must not run in parallel.
@@ -45,7 +45,8 @@ every step in ``build/LEVEL/results/asap7/LEVEL/base/``.
    * - ``scan-check-LEVEL``
      - Scan flops and chains of a stage (``SCAN_STAGE``, default ``3_3_place_gp``)
    * - ``lane-abstract``
-     - ``build/row_lane/abstract/``: LEF and slow, typical and fast Liberty of the lane
+     - ``build/row_lane/abstract/``: LEF and slow, typical and fast Liberty of the routed
+       lane (``LANE_SOURCE``, default ``6_final``; CI takes ``3_place``)
    * - ``early``
      - ``signoff run --early`` on the lane's global placement and on the top's netlist
    * - ``ci-flow``
