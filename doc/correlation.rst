@@ -372,5 +372,9 @@ sign-off's data delay is 137 ps longer than the global-route estimate, so most o
 lies in wire resistance and slew. We did not find a layer figure that closes it. The top
 therefore takes its margins from this run: 118 ps after the tree (the mean) and 103 ps at
 global route, the least that brings every endpoint within 25 ps. Placement keeps 50 ps.
-These settings go through their first run in r11.
+In their first run (r11) the top's global-route capacitance came within 0.37% in total and
+5.41% per layer, and its global-route slack less the 103 ps margin was at most 34.6 ps
+optimistic, so the margin is still 10 ps short. The same fit puts the lane's M5 nets 28%
+high (58 nets) and its total 6.26% high, so the lane fails the capacitance check that it
+passed with its own fit. Its slack correlation passes at 14.5 ps.
 

@@ -149,7 +149,8 @@ A second review of the plan raised R12 to R15.
      - The top's power settings take each lane's power from the lane's own sign-off run,
        which signoff uses by default for a hardened block, and the top's configuration
        states it.
-     - The top's sign-off drop run, with the lane's power read back from its report.
+     - The top's sign-off drop run, with each lane's power (1.42 mW) read back from the
+       lane's own report: 1.205% at the top against its 2.25% (run r11).
 
 Corrections without a failing case: the fakeram_256x64 has 139 signal pins, and the early
 SRAM clock takes its offset from the setup time into the SRAM rather than adding to it.

@@ -299,6 +299,14 @@ Not checked
   reset, which other simulations cover.
 - A page of seven codewords. Geometry 7 is configured only for a short page.
 - Clock periods other than those of the interface.
+- Power-up states that synthesis creates. The RTL's random initial states are all legal,
+  so an RTL run cannot show a register that synthesis recodes into a state the RTL does
+  not have. On the routed top of run r09 the netlist failed the workload from an all-zero
+  state and from 3 of 24 random ones, because yosys had recoded ``row_dispatch``'s
+  ``row_length`` one-hot. Sign-off's gate-level runs (all ones and three random seeds)
+  passed, and only its activity run, from all zeros, failed. The register now has a
+  reset, but a later recoding of another register without reset would again be seen only
+  by a gate-level run from a state that reaches it.
 
 Checking the checks
 -------------------
@@ -484,5 +492,16 @@ These survivors remain:
   every gate. Only ``scan_en`` = 1 with ``test_mode`` = 0 would tell the two apart, and
   no behaviour is specified for it. The scan shift simulation of the netlist holds both at
   1, so it does not show the fault either.
+
+The lane's own mutant check, on the lane bench, passed its bar in CI on commit 03b1c37 with
+three survivors, which are open weaknesses of that bench:
+
+- ``clock_gate``: ``rst_n`` inverted in the gate enable, so that the gate is held open
+  out of reset instead of in it.
+- ``row_lane``: ``finish_busy`` stuck at 0 in ``finish_free``.
+- ``row_lane``: ``finish_phase[1]`` inverted on the ``stage_go`` branch (a control mutant).
+
+None of them has been analysed yet, so we cannot say whether the lane bench can catch
+them from the lane's ports.
 
 Gate-level runs are part of the full sign-off run and are not repeated here.

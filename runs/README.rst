@@ -128,3 +128,23 @@ figures.
      - 
      - 
      - 
+   * - r11
+     - 03b1c37
+     - row_lane
+     - GDS, SIGNOFF PASS (make signoff)
+     - +3.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 1,139
+   * - r11
+     - 03b1c37
+     - pronghorn_ecc
+     - GDS, sign-off (make signoff)
+     - +7.7
+     - 0
+     - -0.015
+     - 0
+     - 0
+     - 6,022

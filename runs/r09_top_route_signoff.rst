@@ -41,7 +41,7 @@ Detailed routing and sign-off
 -----------------------------
 
 Detailed routing was run again from global route in a later session, at eight threads. It
-ended clean in 32 minutes::
+ended clean in about 66 minutes::
 
     [INFO DRT-0199]   Number of violations = 0.
 

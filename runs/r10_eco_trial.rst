@@ -33,5 +33,5 @@ then closed the incremental global route and ran the detailed router::
 The router had rebuilt the tracks of every net (186,812 vertical wires) and routed them
 from the guides beside their existing wires. We stopped it. An ECO on this database must
 destroy every wire and route from the guides, which costs about as much as the first
-detailed route (32 minutes at eight threads), or route only the changed nets in a session
+detailed route (about 66 minutes at eight threads), or route only the changed nets in a session
 that holds the others. Neither was tried, and the ECO stage is not part of the flow yet.

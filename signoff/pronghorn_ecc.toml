@@ -27,6 +27,8 @@ vars = { SDC_MODE = "shift" }
 [[macro]]
 name = "fakeram_256x64"
 
+# Each copy's power in the top's power and drop checks is the lane's own sign-off figure,
+# which signoff takes by default for a hardened block.
 [[macro]]
 name = "row_lane"
 lef = "build/row_lane/abstract/row_lane.lef"
