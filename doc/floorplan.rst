@@ -340,7 +340,11 @@ level and that level's settings through ORFS, and prints one line for each item:
 - the database's die and core against ``DIE_AREA`` and ``CORE_AREA``,
 - die width over height within 1% of 1.6, and even margins in the same ratio,
 - flat utilization within 48 +- 2%, with the figure that sign-off reports as
-  ``utilisation_pct`` (cells, taps and macro outlines over the core) printed beside it,
+  ``utilisation_pct`` (cells, taps and macro outlines over the core) printed beside it.
+  The specification defines it on the placed netlist, so sign-off's own checks judge it on
+  ``3_place.odb`` of both levels, before the clock tree and its hold buffers. The routed
+  databases are checked with ``--utilisation-note``, which prints their figure without
+  judging it,
 - SRAM names, rows, flush edges, orientations, pin channels and abutting backs,
 - the lane cluster's orientations, and channels of at least 14 um,
 - no rows inside a macro halo, and no cells there once the cells sit on rows,
@@ -410,6 +414,8 @@ sign-off was run on this floorplan.
      - 9 passed
      - 34 passed with the lane
 
+The utilization item was seen to fail on a copy of r11's placed top with 5,716 unplaced
+BUFx12f cells added (1,500 um2), at 51.4%, while the same top without them gave 48.0%.
 The check was also seen to fail on a copy of the placed top with a die 188 um high (1.51:1),
 on die area, die ratio and margins, and on a copy with a lane and an SRAM turned to the
 wrong orientation. Layouts with three, five and six lanes were placed by the script and

@@ -161,7 +161,7 @@ def check_top_outline(report, name, die, core):
                 + f" um, x over y {margin_ratio:.4f}")
 
 
-def check_utilisation(report, name, block, core, level_cells):
+def check_utilisation(report, name, block, core, level_cells, judged):
     sram_area = 0.0
     outline_area = 0.0
     flat_cells = cell_area(block)
@@ -186,10 +186,13 @@ def check_utilisation(report, name, block, core, level_cells):
                     "no database given for block " + ", ".join(sorted(missing)))
     else:
         low, high = UTILISATION_TARGET - UTILISATION_TOLERANCE, UTILISATION_TARGET + UTILISATION_TOLERANCE
-        report.item(name, "flat_utilisation", low <= flat <= high,
-                    f"{flat:.1f}% (target {UTILISATION_TARGET:.0f} +- {UTILISATION_TOLERANCE:.0f}): "
-                    f"cells {flat_cells:,.0f} um2 over all levels, SRAM {sram_area:,.0f} um2, "
-                    f"core {core_area:,.0f} um2")
+        text = (f"{flat:.1f}% (target {UTILISATION_TARGET:.0f} +- {UTILISATION_TOLERANCE:.0f}): "
+                f"cells {flat_cells:,.0f} um2 over all levels, SRAM {sram_area:,.0f} um2, "
+                f"core {core_area:,.0f} um2")
+        if judged:
+            report.item(name, "flat_utilisation", low <= flat <= high, text)
+        else:
+            report.note(name, "flat_utilisation", text + ", not judged at this stage")
     outline = 100 * (cell_area(block) + sram_area + outline_area) / core_area
     report.note(name, "utilisation_pct", f"{outline:.1f}% as sign-off counts it, with lane outlines "
                                          f"({outline_area:,.0f} um2)")
@@ -658,7 +661,7 @@ def analyse(config):
         is_top = path == config["levels"][0][0] and any(i.getMaster().isBlock() for i in block.getInsts())
         if is_top:
             check_top_outline(report, name, die, core)
-            check_utilisation(report, name, block, core, level_cells)
+            check_utilisation(report, name, block, core, level_cells, config["judge_utilisation"])
             check_macros(report, name, block, core, settings)
         else:
             level_cells[name] = cell_area(block)
@@ -702,6 +705,8 @@ def main():
     parser.add_argument("--first-stage", default="first_stage", metavar="NAME",
                         help="register name of a synchronizer's first stage, for a DEF")
     parser.add_argument("--no-scan", action="store_true", help="report the scan counts without judging them")
+    parser.add_argument("--utilisation-note", action="store_true",
+                        help="report flat utilization without judging it, for a database after the clock tree")
     parser.add_argument("--analyse", metavar="JSON", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
@@ -727,7 +732,7 @@ def main():
         with open(config, "w") as out:
             json.dump({"levels": levels, "lefs": [os.path.abspath(l) for l in args.lef],
                        "synchronizers": args.synchronizers, "first_stage": args.first_stage,
-                       "scan": not args.no_scan}, out)
+                       "scan": not args.no_scan, "judge_utilisation": not args.utilisation_note}, out)
         result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__),
                                  "--analyse", config], text=True, capture_output=True)
     lines = [l for l in result.stdout.splitlines() if not l.startswith(("[WARNING ORD-0039]", "OpenROAD"))]

@@ -35,7 +35,11 @@ done
 step xprop_gates python3 scripts/xprop_reset.py $TOP/6_final.v $LANE/6_final.v
 step scan_flush python3 scripts/scan_flush.py $TOP/6_final.odb $LANE/6_final.v
 step vt_mix python3 scripts/vt_mix.py $TOP/6_final.v $LANE/6_final.v
+# The specification's flat utilization is that of the placed netlist, before the tree and
+# its hold buffers. The routed databases are checked too, with the figure only reported.
 step floorplan python3 scripts/check_floorplan.py \
+  --level $TOP/3_place.odb flow/pronghorn_ecc/config.mk --level $LANE/3_place.odb flow/row_lane/config.mk
+step floorplan_routed python3 scripts/check_floorplan.py --utilisation-note \
   --level $TOP/6_final.odb flow/pronghorn_ecc/config.mk --level $LANE/6_final.odb flow/row_lane/config.mk
 for corner in SS TT FF; do
   step flat_timing_$corner env FLAT_NETLIST=$TOP_OUT/layout/final.v FLAT_SPEF=$TOP_OUT/parasitics/$corner.spef \
@@ -51,19 +55,19 @@ step clock_report_pronghorn_ecc env CLOCK_DB=$TOP_OUT/layout/final.odb CLOCK_SDC
   CLOCK_PORTS="host_* ch0_* ch1_*" timeout 1800 openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
 # CORRELATION
-# The stock RC is the platform's, since the kit's copy already carries the fitted lines.
+# The stock RC is the platform's, since the kit's copies already carry the fitted lines.
 STOCK_RC=$FLOW_HOME/platforms/asap7/setRC.tcl
-step layer_rc_row_lane python3 scripts/check_layer_rc.py flow/kit/layer_rc_asap7.tcl --stock $STOCK_RC \
+step layer_rc_row_lane python3 scripts/check_layer_rc.py flow/kit/layer_rc_row_lane.tcl --stock $STOCK_RC \
   --odb $LANE/6_final.odb --spef $LANE/6_final.spef --grt-odb $LANE/5_1_grt.odb --grt-sdc $LANE/5_1_grt.sdc \
   --scratch build/signoff_all/layer_rc_row_lane
-step layer_rc_pronghorn_ecc python3 scripts/check_layer_rc.py flow/kit/layer_rc_asap7.tcl --stock $STOCK_RC \
+step layer_rc_pronghorn_ecc python3 scripts/check_layer_rc.py flow/kit/layer_rc_pronghorn_ecc.tcl --stock $STOCK_RC \
   --odb $TOP/6_final.odb --spef $TOP/6_final.spef --grt-odb $TOP/5_1_grt.odb --grt-sdc $TOP/5_1_grt.sdc \
   --scratch build/signoff_all/layer_rc_pronghorn_ecc
-step slack_correlation_row_lane python3 scripts/slack_correlation.py --stock $STOCK_RC --results $LANE \
+step slack_correlation_row_lane python3 scripts/slack_correlation.py --stock $STOCK_RC --layer-rc flow/kit/layer_rc_row_lane.tcl --results $LANE \
   --netlist $LANE_OUT/layout/final.v --spef $LANE_OUT/parasitics/SS.spef --sdc flow/constraints/row_lane.sdc \
   --config flow/row_lane/config.mk --top row_lane \
   --scratch build/signoff_all/slack_row_lane
-step slack_correlation_pronghorn_ecc python3 scripts/slack_correlation.py --stock $STOCK_RC --results $TOP \
+step slack_correlation_pronghorn_ecc python3 scripts/slack_correlation.py --stock $STOCK_RC --layer-rc flow/kit/layer_rc_pronghorn_ecc.tcl --results $TOP \
   --netlist $TOP_OUT/layout/final.v --spef $TOP_OUT/parasitics/SS.spef --sdc flow/constraints/pronghorn_ecc.sdc \
   --config flow/pronghorn_ecc/config.mk --top pronghorn_ecc --lib $NLDM/fakeram_256x64.lib \
   --lib build/row_lane/abstract/row_lane_slow.lib --lef build/kit/asap7/lef/fakeram_256x64.lef \

@@ -79,3 +79,8 @@ macro_mw.fakeram_256x64 = 3.0      # each SRAM at full rate
 figure = "codeword_lane_cycles"    # 192 cycles a codeword at four lanes, scaling with the lane count
 value = "bench_codeword_cycles * bench_row_lanes"
 max = 768
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # 282.96 x 176.85 um: the 48% outline of the frozen netlist, 1.6:1
+max = 50042
