@@ -14,7 +14,7 @@ SHORTEST_NET_UM = 1.0
 FEWEST_NETS = 20            # below this a layer keeps the stock figures
 
 RESULTS = "build/row_lane/results/asap7/row_lane/base"
-STOCK_RC = "build/kit/asap7/setRC.tcl"
+STOCK_RC = "/opt/orfs/flow/platforms/asap7/setRC.tcl"
 
 
 # WIRES FROM THE DATABASE
@@ -352,7 +352,7 @@ def main():
                         metavar=("NAME", "ODB", "SPEF", "GRT_ODB", "GRT_SDC"),
                         help="a level to fit on, in place of --odb, --spef, --grt-odb and --grt-sdc; repeatable")
     parser.add_argument("--stock", default=STOCK_RC)
-    parser.add_argument("--out", default="flow/kit/layer_rc_asap7.tcl")
+    parser.add_argument("--out", default="flow/kit/layer_rc_row_lane.tcl")
     parser.add_argument("--scratch", default="build/rcfit")
     parser.add_argument("--source", default="row_lane (6_final)")
     arguments = parser.parse_args()
