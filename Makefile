@@ -35,7 +35,7 @@ FORCE:
 
 # KIT
 KIT       := build/kit/asap7
-KIT_FILES := $(KIT)/.stock.sha256 $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/dont_use.txt '$(KIT)/vt/*.txt'
+KIT_FILES := $(KIT)/.stock.sha256 $(KIT)/config.mk '$(KIT)/setRC_*.tcl' $(KIT)/dont_use.txt '$(KIT)/vt/*.txt'
 
 .PHONY: kit
 kit:
@@ -252,16 +252,21 @@ ci-flow: gplace-row_lane
 	$(MAKE) --no-print-directory scan-check-row_lane
 
 # LAYER RC FIT
-# Writes flow/kit/layer_rc_asap7.tcl, which is committed, from both routed levels. The
-# stock figures are the platform's, since the kit's copy already holds the fitted lines.
-level_rc = $(1) $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
-           $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc
+# Writes flow/kit/layer_rc_LEVEL.tcl, which is committed, from each routed level on its own.
+# The stock figures are the platform's, since the kit's copies already hold the fitted lines.
+define rc_fit_rules
+.PHONY: rc-fit-$(1)
+rc-fit-$(1):
+	$$(PYTHON) scripts/fit_layer_rc.py --stock $$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  --level $(1) $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
+	  $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc \
+	  --out flow/kit/layer_rc_$(1).tcl --source "$(1) (6_final)" --scratch build/rcfit/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call rc_fit_rules,$(level))))
 
 .PHONY: rc-fit
-rc-fit:
-	$(PYTHON) scripts/fit_layer_rc.py --stock $(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	  $(foreach level,$(LEVELS),--level $(call level_rc,$(level))) \
-	  --source "row_lane and pronghorn_ecc (6_final)" --scratch build/rcfit/fit
+rc-fit: $(foreach level,$(LEVELS),rc-fit-$(level))
 
 # FULL SIGN-OFF
 # Every level from its sources to GDS, then signoff on each and the project's own checks.

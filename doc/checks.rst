@@ -229,7 +229,7 @@ Without ``CLOCK_SPEF`` the wires are estimated from placement with the RC of
     CLOCK_SDC=flow/constraints/pronghorn_ecc.sdc SDC_MODE=func \
     CLOCK_LIBS="$(ls build/kit/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_SS_*) \
         build/kit/asap7/lib/NLDM/fakeram_256x64.lib" \
-    CLOCK_RC=build/kit/asap7/setRC.tcl \
+    CLOCK_RC=build/kit/asap7/setRC_pronghorn_ecc.tcl \
     timeout 1800 openroad -no_init -exit -threads 4 scripts/clock_report.tcl
 
 On the routed top of r09 it failed, with the SRAM pins 49.4 to 154.3 ps early and

@@ -378,3 +378,101 @@ optimistic, so the margin is still 10 ps short. The same fit puts the lane's M5 
 high (58 nets) and its total 6.26% high, so the lane fails the capacitance check that it
 passed with its own fit. Its slack correlation passes at 14.5 ps.
 
+
+Fits per level
+--------------
+
+Each level now reads a fit of its own (``flow/kit/layer_rc_row_lane.tcl`` and
+``flow/kit/layer_rc_pronghorn_ecc.tcl``), written by ``make rc-fit`` from that level's
+routed database, SPEF and global route alone. Both fits were made on run r11. The lane
+keeps the stock figures on M6 and M7, which it never routes on. In r11 the lane's own fit
+puts its global-route capacitance 3.54% high in total and within 1.6% on each layer, and
+the top's own fit puts the top's 1.00% low in total and within 0.26% on each layer. These
+figures are in-sample, since they come from the databases that were fitted, and the run
+after the fit is the one that counts.
+
+.. list-table:: Fits per level on r11, C in fF/um, R in ohm/um
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Nets
+     - C stock
+     - C fitted
+     - R stock
+     - R fitted
+   * - row_lane
+     - M2
+     - 353
+     - 0.1845
+     - 0.1491
+     - 46.2
+     - 24.8
+   * - row_lane
+     - M3
+     - 902
+     - 0.1540
+     - 0.1432
+     - 36.3
+     - 27.6
+   * - row_lane
+     - M4
+     - 179
+     - 0.1894
+     - 0.1678
+     - 20.3
+     - 16.3
+   * - row_lane
+     - M5
+     - 58
+     - 0.1716
+     - 0.1297
+     - 19.3
+     - 18.0
+   * - pronghorn_ecc
+     - M2
+     - 3,183
+     - 0.1845
+     - 0.1511
+     - 46.2
+     - 27.0
+   * - pronghorn_ecc
+     - M3
+     - 1,987
+     - 0.1540
+     - 0.1381
+     - 36.3
+     - 29.6
+   * - pronghorn_ecc
+     - M4
+     - 1,236
+     - 0.1894
+     - 0.1777
+     - 20.3
+     - 17.0
+   * - pronghorn_ecc
+     - M5
+     - 227
+     - 0.1716
+     - 0.1692
+     - 19.3
+     - 18.8
+   * - pronghorn_ecc
+     - M6
+     - 445
+     - 0.1761
+     - 0.1699
+     - 11.9
+     - 11.6
+   * - pronghorn_ecc
+     - M7
+     - 135
+     - 0.1470
+     - 0.1609
+     - 12.5
+     - 12.4
+
+The Steiner estimates are 0.1754 fF/um and 28.5 ohm/um for the lane's signal nets and
+0.1925 fF/um and 25.3 ohm/um for the top's. The top's clock figure is not used, because
+its tree is estimated with the M4 and M5 figures (see the clock tree at the top in the
+flow chapter).
