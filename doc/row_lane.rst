@@ -513,10 +513,17 @@ are:
 - 400 random rows with forced syndromes early, late or mixed (the newest always last),
   release after 0 to 30 cycles, start gaps of 0 to 5 cycles and first words 1 to 3
   cycles after the start
+- for each strength, three rows back to back whose first row is released 40 cycles late,
+  so that the lane holds three rows
+- the late-newest-syndrome rows again, 26 cycles after the last word, for the other
+  cycle parity
 
 The testbench compares every released row and fails when the newest forced syndrome
-takes more than four cycles to ``done_valid`` or a lane takes more than 17 cycles
-between back-to-back rows. It is a development test of the lane and does not replace the
+takes more than two cycles to ``done_valid`` (the stage chain), when a lane takes more
+than 17 cycles between back-to-back rows, when ``lane_ready`` is 1 from the fourth cycle
+after a start while three rows are in the lane, when a ``done_*`` output changes while
+``done_valid`` is 1 and ``done_ready`` is 0, and when the run never fills the lane with
+three rows. It is a development test of the lane and does not replace the
 top-level testbench.
 
 .. list-table::
@@ -526,7 +533,7 @@ top-level testbench.
    * - Result (seed 1)
      - Value
    * - Rows compared
-     - 443 passed, 0 failed
+     - 474 passed, 0 failed
    * - Last word to ``done_valid``, *t* = 1 to 8
      - 8, 9, 11, 12, 14, 15, 17, 18 cycles
    * - Newest forced syndrome to ``done_valid``

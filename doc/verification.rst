@@ -493,15 +493,103 @@ These survivors remain:
   no behaviour is specified for it. The scan shift simulation of the netlist holds both at
   1, so it does not show the fault either.
 
-The lane's own mutant check, on the lane bench, passed its bar in CI on commit 03b1c37 with
-three survivors, which are open weaknesses of that bench:
+Lane survivors
+~~~~~~~~~~~~~~
 
-- ``clock_gate``: ``rst_n`` inverted in the gate enable, so that the gate is held open
-  out of reset instead of in it.
-- ``row_lane``: ``finish_busy`` stuck at 0 in ``finish_free``.
-- ``row_lane``: ``finish_phase[1]`` inverted on the ``stage_go`` branch (a control mutant).
+The lane's sign-off draws its mutants from the lane's RTL but runs them on this
+testbench, with the lane as ``dut.lanes[0].u_lane``, so it sees a lane only through the
+top's ports. It passed its bar in CI on commit 03b1c37 with three survivors. In run r11
+and in our rerun of the bench, coverage and mutant checks on the tree, with the same
+draw, it caught 28 of 30 mutants and 17 of 20 control mutants, and these five survived:
 
-None of them has been analysed yet, so we cannot say whether the lane bench can catch
-them from the lane's ports.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - Mutant
+     - Draw
+     - Unit bench before (443 rows)
+     - Unit bench now (474 rows)
+   * - ``clock_gate``: ``rst_n`` inverted in the gate enable
+     - all
+     - passes
+     - passes
+   * - ``clock_gate``: ``~rst_n`` stuck at 1 in the gate enable
+     - control
+     - passes
+     - passes
+   * - ``row_lane``: ``finish_busy`` stuck at 0 in ``finish_free``
+     - all
+     - 337 failed, from row 106
+     - 370 failed, ``lane_ready`` with three rows in the lane
+   * - ``row_lane``: ``finish_phase[1]`` inverted on the ``stage_go`` branch
+     - control
+     - 18 failed, from row 105
+     - 27 failed, newest forced syndrome over two cycles
+   * - ``row_lane``: ``done_load`` stuck at 1 as the load of ``done_syndrome``
+     - control
+     - 69 failed, from row 47
+     - 78 failed, ``done_*`` changed before ``done_ready``
+
+None of the top's runs gave a port difference with the three ``row_lane`` mutants. Each
+of them corrupts a row only while rows wait inside the lane. ``finish_busy`` stuck at 0
+needs a finished row waiting for the done register when the last word of the next row
+arrives, ``finish_phase[1]`` inverted needs a finished row waiting for the done register
+for one cycle, and ``done_load`` stuck at 1 needs a row held for a second cycle while the
+next one finishes. ``finish_phase[1]`` inverted also delays a stage that waits for its
+forced syndrome by one cycle, which the top's ports do not measure.
+
+The lane's unit bench (``tests/row_lane/``) drives the lane's ports directly, and its
+random rows already failed on all three. We added checks and rows that aim at them,
+taken from the protocol and the stage chain of the row lane chapter:
+
+- Rows in the lane. The bench counts the rows started and released. With three rows in
+  the lane (streaming or held, finishing, and done), ``lane_ready`` must be 0 from the
+  fourth cycle after the last start, because the lane has no register for a fourth row.
+- Done register hold. ``done_*`` must not change while ``done_valid`` is 1 and
+  ``done_ready`` is 0.
+- Full lane. For each strength, three rows go back to back with early forced
+  syndromes, and the first is released 40 cycles after its ``done_valid``, so the second
+  waits in the finish and the third is held. The run fails if the lane never holds three
+  rows.
+- Stage chain. In the rows whose newest forced syndrome comes late, it must reach
+  ``done_valid`` in two cycles, not the four of the protocol. These rows are now sent
+  with the newest forced syndrome both 25 and 26 cycles after the last word.
+
+With ``finish_busy`` stuck at 0, the third row's hand-off overwrites the waiting row,
+and ``lane_ready`` returns while three rows are unreleased. With ``finish_phase[1]``
+inverted, a stage waiting for its forced syndrome alternates between the stage phase and
+an unused code, so a forced syndrome that arrives in every second cycle of the wait is
+taken one cycle late (three cycles to ``done_valid`` for *t* = 4, 5 and 8 at 25 cycles and
+for the other strengths at 26). A row waiting for the done register drops back into the
+syndrome phase, so its parity is wrong. With ``done_load`` stuck at 1, the held row's
+syndromes follow the finishing row. With the random rows left out (``--rows 0``, 74
+directed rows) every one of these mutants still failed, with the messages of the table,
+and the unmutated RTL passed. A vector file of the latency rows alone failed on the
+missing full lane.
+
+The two ``clock_gate`` mutants cannot be seen at any port of the lane. Both hold the
+lane's gate open in every cycle out of reset, and the first lets it follow the lane's own
+enable in reset instead of opening it. An extra clock edge changes no gated register
+except ``word_data_q`` and the chunk shifter, because every other one is loaded,
+cleared, stepped or written only under a condition that is true only while the gate's
+enable is 1 (a start in the input register, a row streaming or held, or a busy finish).
+A forced syndrome comes only for a row that still lacks one, and such a row is in the
+input register, streaming, held or finishing, so the store is written only while the
+enable is 1. ``word_data_q`` is read only with ``word_valid_q``, and a legal word comes
+only while the enable is 1, so it holds the same word in both designs when it is read.
+The chunk shifter is read only in a syndrome phase after its load. No gated register has
+a reset, and each is loaded or cleared before it is read, so the gate also needs no edge
+in reset. In scan shift ``test_mode`` opens the
+gate in both designs. What changes is power, because an idle lane, and a lane that only
+holds a row for release, still clocks its gated registers. Inputs that the protocol
+forbids, such as a word while no row is open, do tell the designs apart, but the lane's
+protocol assertions fail on them.
+
+These checks are in the unit bench, which the lane's sign-off does not run, so its mutant
+check still lists the five survivors. Adding the unit bench to the lane's sign-off as an
+extra bench would let it count them. The bench would then need a ``BENCH PASS`` line,
+the clock period from ``+period_ns`` and a vector file in the repository, and this has
+not been done.
 
 Gate-level runs are part of the full sign-off run and are not repeated here.

@@ -32,6 +32,8 @@ def tau_delays(rng, strength, word_delay, words, pattern):
         return sorted(rng.sample(range(last_word + 1, last_word + 41), count))
     if pattern == "newest_late":
         return sorted(rng.sample(range(1, last_word + 1), count - 1)) + [last_word + 25]
+    if pattern == "newest_later":
+        return sorted(rng.sample(range(1, last_word + 1), count - 1)) + [last_word + 26]
     early = rng.randint(0, count)
     return (sorted(rng.sample(range(1, last_word + 1), early))
             + sorted(rng.sample(range(last_word + 1, last_word + 41), count - early)))
@@ -97,6 +99,20 @@ def build(seed, random_rows):
         word_delay = rng.choice([1, 1, 2, 3])
         release = rng.choice([0, 0, 0, 1, 3, 12, 30])
         rows.append(make_row(rng, row, strength, pattern, gap, word_delay, release, 0))
+
+    # Full lane: the first row of each three waits 40 cycles for release, so the second
+    # waits in the finish and the third is held behind it
+    for strength in range(1, 9):
+        trio = [15, 16, 17] if strength > 6 else [3, 4, 5]
+        for position, row in enumerate(trio):
+            gap = 30 if position == 0 else 0
+            release = 40 if position == 0 else 0
+            rows.append(make_row(rng, row, strength, "early", gap, 1, release, 0))
+
+    # Newest forced syndrome one cycle later than above, for the other cycle parity
+    for strength in range(2, 9):
+        row = 16 if strength > 6 else 1
+        rows.append(make_row(rng, row, strength, "newest_later", 30, 1, 0, MEASURE_TAU))
 
     return rows
 

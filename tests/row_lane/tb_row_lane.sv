@@ -213,6 +213,50 @@ module tb_row_lane;
     end
   end
 
+  // LANE OCCUPANCY
+  // A lane holds at most three rows (streaming or held, finishing, and done). lane_ready
+  // may lag a start by two cycles, so it is judged only from the fourth cycle after one.
+  int          rows_in_lane = 0;
+  int          last_start = -100;
+  int          full_cycles = 0;
+  int          full_ready_cycle = -1;
+
+  always @(posedge core_clk) begin
+    if (rst_n) begin
+      if (rows_in_lane >= 3 && cycle > last_start + 3) begin
+        full_cycles++;
+        if (lane_ready && full_ready_cycle < 0) begin
+          full_ready_cycle = cycle;
+        end
+      end
+      rows_in_lane += int'(start_valid) - int'(done_valid && done_ready);
+      if (start_valid) begin
+        last_start = cycle;
+      end
+    end
+  end
+
+  // DONE REGISTER HOLD
+  logic        holding = 1'b0;
+  logic [4:0]  held_row;
+  logic [3:0]  held_strength;
+  logic [79:0] held_parity;
+  logic [69:0] held_syndrome;
+  int          hold_error_cycle = -1;
+
+  always @(posedge core_clk) begin
+    if (rst_n && holding && hold_error_cycle < 0
+        && !(done_valid && done_row == held_row && done_strength == held_strength
+             && done_parity == held_parity && done_syndrome == held_syndrome)) begin
+      hold_error_cycle = cycle;
+    end
+    holding = rst_n && done_valid && !done_ready;
+    held_row = done_row;
+    held_strength = done_strength;
+    held_parity = done_parity;
+    held_syndrome = done_syndrome;
+  end
+
   // MEASUREMENTS
   initial begin
     int last_word_latency [9];
@@ -279,8 +323,24 @@ module tb_row_lane;
     $display("row start interval after a 15-word row, worst: %0d cycles", worst_interval_by_words[15]);
     $display("row start interval after a 14-word row, worst: %0d cycles", worst_interval_by_words[14]);
 
-    if (worst_tau_latency > 4) begin
-      $display("FAIL: newest tau to done_valid over 4 cycles");
+    $display("cycles with three rows in the lane: %0d", full_cycles);
+
+    // The stage chain gives two cycles from the newest tau_valid to done_valid, which is
+    // tighter than the protocol's bound of four.
+    if (worst_tau_latency > 2) begin
+      $display("FAIL: newest tau to done_valid over 2 cycles");
+      failed++;
+    end
+    if (full_cycles == 0) begin
+      $display("FAIL: the lane never held three rows");
+      failed++;
+    end
+    if (full_ready_cycle >= 0) begin
+      $display("FAIL: lane_ready with three rows in the lane, first in cycle %0d", full_ready_cycle);
+      failed++;
+    end
+    if (hold_error_cycle >= 0) begin
+      $display("FAIL: done_* changed before done_ready, first in cycle %0d", hold_error_cycle);
       failed++;
     end
     if (worst_interval > 17 || worst_interval == 0) begin
