@@ -67,7 +67,7 @@ floorplan_scripts_pronghorn_ecc := flow/scripts/floorplan_pronghorn_ecc.tcl flow
                                    flow/scripts/pdn_pronghorn_ecc.tcl
 cts_scripts_pronghorn_ecc       := flow/scripts/cts_pronghorn_ecc_pre.tcl flow/scripts/cts_pronghorn_ecc_post.tcl \
                                    flow/scripts/clock_branches.tcl
-eco_scripts_pronghorn_ecc       :=
+eco_scripts_pronghorn_ecc       := flow/scripts/eco_pronghorn_ecc.tcl
 
 define stage_rules
 # $(1) SYNTHESIS

@@ -32,6 +32,32 @@ synchronous reset) and while its test enable is 1. On the output side the gates 
 the FIFO storage and write pointer, the readers' reorder slots, the packer's row queue and
 the channel output and skid registers.
 
+Clock routing
+~~~~~~~~~~~~~
+
+At the top both clock trees are routed on M4 to M7 (``set_routing_layers -clock``
+through ``CLOCK_ROUTING_LAYERS``), and the tree is built and balanced with the fitted RC of
+M4 for horizontal and M5 for vertical wire. We chose a layer range over a non-default rule
+for these reasons:
+
+- The first routed tops had been balanced against M5 wire, but the router put 74% of the
+  clock wire on M2 to M4 (run r09), and M2 and M3 have 27 to 30 ohm/um against 17 to 19 on
+  M4 and M5. The registers spread to 120 ps of skew once extracted (run r11).
+- M4 and M5 have nearly the same fitted resistance (17.0 and 18.8 ohm/um) and
+  capacitance, so one estimate serves both directions, and M4 carries no supply stripes.
+  M6 and M7 have about 12 ohm/um, so a long wire that the router lifts there is faster
+  than its estimate, not slower.
+- A range of M4 and M5 alone overflowed global route by 958 in the central channel of the
+  lane cluster, where the lanes block M1 to M5. From M4 to M7 the clock can cross the
+  lanes on M6 and M7, and global route ended without overflow.
+- The SRAM clock pins are on M4 and the lane clock pins on M5, inside the range.
+- A wider rule would take tracks on M4 and M5 from the channels, while the tree's root
+  nets already get the tree builder's double spacing.
+
+With the range, global route estimated setup at +40.8 ps and found 896 hold endpoints
+before repair (worst -119.5 ps), against +57.6 ps and 652 endpoints in r11. The extracted
+skew is measured on the routed top by the clock report.
+
 Modes
 -----
 

@@ -60,9 +60,9 @@ Kit set-up
 every ``make``. It keeps a digest of the stock platform and of itself, and rewrites the kit
 only when that changes. The stages hash the kit's own files and the stock digest, so an
 edit of the script that leaves its output alone redoes nothing. The kit links every stock
-file and folder except ``config.mk`` and ``setRC.tcl``, which it copies with our changes,
-so the KLayout technology and layer files, LEFs, GDS and Liberty stay where
-``PLATFORM_DIR`` points for every later stage.
+file and folder except ``config.mk``, which it copies with our changes, and it adds one
+``setRC_LEVEL.tcl`` for each level. The KLayout technology and layer files, LEFs, GDS and
+Liberty so stay where ``PLATFORM_DIR`` points for every later stage.
 
 - Don't-use list. The stock bars on weak fractional-drive cells (``*x1p*``, ``*xp*``) stay,
   because they hurt pin access. Of the stock bars on ``SDF*`` and ``ICG*`` we lift those on
@@ -79,11 +79,13 @@ so the KLayout technology and layer files, LEFs, GDS and Liberty stay where
 - Routing. Signals route on M2 to M7, and M1 holds cell pins and rails. M8 and M9 carry
   only the power grid. They have no resistance in the stock ``setRC.tcl``, which stops IR
   analysis (PSM-0021), so the kit adds the extraction rules' values.
-- Layer RC. ``setRC.tcl`` ends with ``flow/kit/layer_rc_asap7.tcl``, the per-layer and
-  per-wire figures fitted to the OpenRCX extraction of the routed lane by
-  ``scripts/fit_layer_rc.py``. Its later ``set_layer_rc`` and ``set_wire_rc`` lines replace
-  the stock estimates and keep the stock via resistances. The fit, its checks and the stage
-  margins drawn from it are in the correlation chapter.
+- Layer RC. Each level reads its own ``setRC_LEVEL.tcl`` (``SET_RC_TCL``), which is the
+  stock ``setRC.tcl`` followed by ``flow/kit/layer_rc_LEVEL.tcl``, the per-layer and per-wire
+  figures fitted by ``scripts/fit_layer_rc.py`` to the OpenRCX extraction of that level
+  alone. Its later ``set_layer_rc`` and ``set_wire_rc`` lines replace the stock estimates and
+  keep the stock via resistances. A joint fit over both levels read the lane's M5 capacitance
+  28% high in run r11 (0.171 against the lane's own 0.130 fF/um). The fits, their checks and the stage margins drawn from them are in
+  the correlation chapter.
 
 Clock tree at the top
 ---------------------
@@ -93,9 +95,11 @@ balances that tree only loosely against the register tree. At the top, with 48 c
 18 SRAMs and three lanes, the stock tree spread core_clk over 310 to 639 ps. So the top's
 hooks work round it:
 
-- Before the tree (``cts_pronghorn_ecc_pre.tcl``), the clock wires are estimated on M5 and
-  the SRAM and lane clock pins are taken off ``core_clk``. The builder then balances the
-  gates within the free registers' spread.
+- Before the tree (``cts_pronghorn_ecc_pre.tcl``), the clock wires are estimated on M4
+  (horizontal) and M5 (vertical), and global route keeps the clock nets on M4 to M7
+  (``CLOCK_ROUTING_LAYERS``, reasons in the clocks chapter). The SRAM and lane clock pins
+  are taken off
+  ``core_clk``. The builder then balances the gates within the free registers' spread.
 - After the tree (``cts_pronghorn_ecc_post.tcl``), each SRAM pin is hung on a branch of its
   own 75 ps before the mean register arrival, which meets the SRAM's 50 ps hold by the
   offset, and each lane pin early by the lane's 188 ps insertion delay. Early groups get
@@ -110,10 +114,27 @@ ECO stage
 The route stage ends in ``5_3_fillcell.odb``. A level that names ECO scripts in the
 Makefile (``eco_scripts_LEVEL``) runs the first on that database, keyed on the scripts'
 content, and its ``5_4_eco.odb`` stands as ``5_route.odb``. Otherwise the routed database
-is copied, as in the stock flow. No level has an ECO script yet. The first trial on the
-routed top, which trimmed the SRAM clock branches on extracted wires, is recorded in run
-r10. It showed that an incremental detailed route keeps the old wires beside the new
-guides, so the script must destroy every wire and route from the guides again.
+is copied, as in the stock flow. The top runs ``flow/scripts/eco_pronghorn_ecc.tcl``:
+
+1. The routed top is extracted with OpenRCX, and the SPEF is read into both corners.
+2. With hold slack of 3 ps or more and no slew or capacitance violation, the database
+   passes through unchanged.
+3. Otherwise ``repair_design`` (10% margin) and ``repair_timing -hold`` (3 ps margin) run on
+   the extracted parasitics. Every cell that was there before and keeps its master is
+   locked during detailed placement, so only new and resized cells move.
+4. The incremental global route gives the nets on changed cells new guides. Every wire is
+   then destroyed, and the detailed router routes the whole top again from the guides at
+   the fixed placement, which takes about as long as the first detailed route.
+5. Fill, supply connection, a second extraction and the same violation report follow.
+
+The installed router cannot route only the changed nets. It routes every net that has a
+guide, beside the wires already there: the first trial (run r10) kept every guide, and the
+router rebuilt all tracks beside the old wires (696,702 violations). A second trial on r11
+kept the guides of one net only, and the router still worked through the whole die with
+the other wires as obstacles, reaching 70% of its first pass with 375 violations after 21
+minutes at four threads. On r11's routed top the script's first part found hold at -6.3 ps
+(with the lane views' early derate of 0.87) and 34 slew violations, and placed 3 buffers
+for slew and 47 for hold.
 
 Synthesis
 ---------
@@ -212,6 +233,17 @@ Every port budget counts from the mean clock arrival at the registers
 Uncertainty is 28 ps setup and 8 ps hold on ``core_clk`` and 67 and 8 ps on ``ch_clk``. Cells
 and nets take 5% early and late derates, and ``fakeram_256x64`` takes 10% each way
 because it has only a typical view.
+
+The lane's Liberty views take an early derate of 0.87 at the top, in place of 0.95.
+``write_timing_model`` gives each lane output one arc, taken from the late analysis
+without derates, which hold timing at the top would otherwise take at 0.95. The lane's
+early delay to an output is shorter than its late one, because the early analysis takes
+the low end of each pin's capacitance range. On the routed lane of
+r11 the early delay was at least 92.0% of the late one, over every output, edge and
+corner at 1.44 and 10 fF, so the factor is 0.95 x 0.920 = 0.874, rounded down. It must be
+measured again when the lane's clock tree or output stages change. With it, every top
+load of a lane output reads 3.5 to 19.2 ps earlier through the views than in flat timing
+at FF, TT and SS, where it read 3.3 to 20.1 ps later without it.
 
 Top ports
 ~~~~~~~~~

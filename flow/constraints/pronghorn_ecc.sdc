@@ -149,3 +149,10 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM has only a typical view, so it takes 10% each way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The lane's Liberty views take 0.87 early instead of 0.95, because write_timing_model gives
+# each output a single arc, from the late analysis. Flat timing reads the lane's netlist,
+# where the pattern matches nothing.
+set lane_views [get_lib_cells -quiet */row_lane]
+if {[llength $lane_views]} {
+  set_timing_derate -early 0.87 -cell_delay $lane_views
+}

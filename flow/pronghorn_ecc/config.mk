@@ -66,6 +66,13 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/cts_pronghorn_ecc_pr
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_pronghorn_ecc_post.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# CLOCK ROUTING
+# The first routed tops put 74% of their clock wire on M2 to M4 while the tree had been
+# balanced on M5, and the registers spread to 120 ps once extracted. Clock nets now stay on
+# M4 and above, and the tree is estimated on M4 and M5. M4 and M5 alone overflowed global
+# route by 958 in the lane cluster's central channel.
+export CLOCK_ROUTING_LAYERS = M4-M7
+
 # ELECTRICAL MARGINS
 # Sign-off of the first routed top found 223 pins over the 320 ps slew limit at SS, on
 # nets whose extracted load exceeded the estimate, so repair keeps a margin.

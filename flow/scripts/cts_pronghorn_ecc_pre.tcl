@@ -1,7 +1,8 @@
 # CLOCK WIRE ESTIMATE
-# The platform estimates clock wires at 51 ohm/um, about what M2 gives. The tree is built
-# and balanced against M5 (19 ohm/um), the layer that its long wires are expected to take.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um, about what M2 gives. Global route keeps
+# the clock nets on M4 and above (CLOCK_ROUTING_LAYERS), so the tree is built and balanced
+# against M4 for horizontal wire and M5 for vertical.
+set_wire_rc -clock -layers {M4 M5}
 
 # MACRO CLOCK PINS
 # The SRAM and lane clock pins are taken off core_clk while the tree is built, because the
