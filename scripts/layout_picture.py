@@ -47,6 +47,8 @@ def dump(source, lefs, out_path):
         master = inst.getMaster()
         if master.isBlock():
             kind = "sram" if master.getName().startswith("fakeram") else "block"
+        elif master.getType().startswith("CORE_SPACER") or master.getName().startswith(("FILLER", "DECAP")):
+            continue
         elif master.getType().startswith("CORE") or master.getType() == "ENDCAP":
             kind = "cell"
         else:
@@ -79,7 +81,7 @@ def dump(source, lefs, out_path):
 
 
 # KLAYOUT SIDE
-def render(shapes, png, width):
+def render(shapes, png, width, straps):
     import klayout.db as kdb
     import klayout.lay as lay
 
@@ -94,6 +96,8 @@ def render(shapes, png, width):
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
 
+    if not straps:
+        shapes["strap"] = []
     for number, kind in enumerate(("die", "core", "strap", "cell", "sram", "block", "pin"), 1):
         layer = layout.layer(number, 0)
         for x1, y1, x2, y2 in shapes[kind]:
@@ -125,6 +129,7 @@ def main():
     parser.add_argument("png", help="output picture")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell or macro LEF for a DEF")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+    parser.add_argument("--no-straps", action="store_true", help="leave out the supply straps")
     parser.add_argument("--dump", metavar="JSON", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
@@ -150,7 +155,7 @@ def main():
         with open(geometry) as data:
             layout = json.load(data)
 
-    render(layout["shapes"], args.png, args.width)
+    render(layout["shapes"], args.png, args.width, not args.no_straps)
     print(f"layout_picture: {layout['name']} drawn to {args.png}")
     return 0
 
