@@ -65,8 +65,10 @@ lane_prerequisites = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS))
 floorplan_scripts_row_lane      := flow/scripts/io_row_lane.tcl flow/scripts/pdn_row_lane.tcl
 floorplan_scripts_pronghorn_ecc := flow/scripts/floorplan_pronghorn_ecc.tcl flow/scripts/io_pronghorn_ecc.tcl \
                                    flow/scripts/pdn_pronghorn_ecc.tcl
+place_scripts_pronghorn_ecc     := flow/scripts/pre_resize_pronghorn_ecc.tcl
 cts_scripts_pronghorn_ecc       := flow/scripts/cts_pronghorn_ecc_pre.tcl flow/scripts/cts_pronghorn_ecc_post.tcl \
-                                   flow/scripts/clock_branches.tcl
+                                   flow/scripts/clock_branches.tcl flow/scripts/scan_restitch.tcl \
+                                   flow/scripts/scan_common.tcl
 eco_scripts_pronghorn_ecc       := flow/scripts/eco_pronghorn_ecc.tcl
 
 define stage_rules
@@ -106,7 +108,7 @@ gplace-$(1): $(call results,$(1))/3_3_place_gp.odb
 
 # $(1) DETAILED PLACEMENT
 build/$(1)/stamps/place: build/$(1)/stamps/gplace FORCE
-	@$$(STAMP) $$@ build/$(1)/stamps/gplace $$(settings)
+	@$$(STAMP) $$@ build/$(1)/stamps/gplace $$(place_scripts_$(1)) $$(settings)
 
 $(call results,$(1))/3_place.odb: build/$(1)/stamps/place | $(call results,$(1))/3_3_place_gp.odb
 	$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

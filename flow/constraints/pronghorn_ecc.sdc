@@ -60,6 +60,12 @@ set channel_outputs [get_ports {ch0_tdata* ch0_tuser ch0_tlast ch0_tvalid ch1_td
 set_load 4 [all_outputs]
 # Channel outputs drive a repeated route to sequencers across the die.
 set_load 10 $channel_outputs
+if {$sdc_mode eq "implementation"} {
+  # Flow only. Nets of more than 64 loads came out of extraction with up to 1.85 times the
+  # slew that global route estimated for them, past what SLEW_MARGIN covers, so repair
+  # splits them.
+  set_max_fanout 64 [current_design]
+}
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers.

@@ -56,6 +56,12 @@ export SCAN_BLOCK_CHAINS             = row_lane $(PROJECT_DIR)/build/row_lane/re
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 
+# TEST MODE BUFFERS
+# repair_design leaves constant nets alone, and the SDC holds test_mode at 0, so the port's
+# 400 um net to the reset bypass and the lanes was never buffered (395 ps at sign-off, r11).
+# The resize step lifts the constant, because it repairs slew and load only.
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/pre_resize_pronghorn_ecc.tcl
+
 # CLOCK TREE
 # The SRAM and lane clock pins are held off the net while the tree is built, then hung on
 # branches of their own (SRAMs early for their hold, lanes early by their insertion). The
@@ -65,6 +71,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/scripts/cts_pronghorn_ecc_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/scripts/cts_pronghorn_ecc_post.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# The tree builder groups the clock gates in fours within 124 um by default. That left a
+# slot gate of readers[0] 156 um from its leaf buffer, at 393 ps on its CLK pin (r11), and
+# no later repair looks at a clock net. A 50 um diameter keeps every gate within 68 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -macro_clustering_max_diameter 50 -macro_clustering_size 4
 
 # CLOCK ROUTING
 # The first routed tops put 74% of their clock wire on M2 to M4 while the tree had been

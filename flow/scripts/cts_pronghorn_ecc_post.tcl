@@ -24,5 +24,8 @@ foreach name $::held_clock_pins {
 refresh
 balance_macros $macro_pins $target(core_clk)
 
+# SCAN
+source [file join [file dirname [file normalize [info script]]] scan_restitch.tcl]
+
 # REPAIR
 source [file join [file dirname [file normalize [info script]]] post_cts.tcl]
