@@ -45,25 +45,6 @@ proc ::scan::leaf_of {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
 
-# A net with no load left, driven by a buffer, goes with its driver, and so on up the chain.
-proc ::scan::drop_idle {net} {
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { return }
-      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
-    }
-    if {[llength $drivers] != 1} { return }
-    set driver [lindex $drivers 0]
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} { return }
-    set input [lindex [::scan::signal_iterms $driver INPUT] 0]
-    set next [expr {$input eq "" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
 # RESTITCH
 # The chains were stitched by location before the tree. Within a chain, the members of one
 # clock leaf are brought together, and the leaves follow in the order of their first
@@ -130,7 +111,7 @@ for {set index 0} {$index < $count} {incr index} {
     set current [$input getNet]
     if {$current ne $feed} {
       $input disconnect
-      ::scan::drop_idle $current
+      ::scan::drop_unloaded $current
       $input connect $feed
     }
     set feed [[$inst findITerm $out_pin] getNet]
@@ -138,7 +119,7 @@ for {set index 0} {$index < $count} {incr index} {
   if {[$tail getNet] ne $feed} {
     set current [$tail getNet]
     $tail disconnect
-    ::scan::drop_idle $current
+    ::scan::drop_unloaded $current
     $tail connect $feed
   }
   incr moved_total $moved

@@ -108,26 +108,6 @@ foreach clock [lsort -unique $chain_clocks] {
   }
 }
 
-# A net with no load left, driven by a tie or a buffer, goes with its driver, and so on
-# up the buffer's input.
-proc ::scan::drop_unloaded {net} {
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { return }
-      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
-    }
-    if {[llength $drivers] != 1} { return }
-    set driver [lindex $drivers 0]
-    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} { return }
-    set input [lindex [::scan::signal_iterms $driver INPUT] 0]
-    set next [expr {$input eq "" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
 # STITCH
 set count [llength $chain_clocks]
 set report {}
