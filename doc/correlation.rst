@@ -476,3 +476,50 @@ The Steiner estimates are 0.1754 fF/um and 28.5 ohm/um for the lane's signal net
 0.1925 fF/um and 25.3 ohm/um for the top's. The top's clock figure is not used, because
 its tree is estimated with the M4 and M5 figures (see the clock tree at the top in the
 flow chapter).
+
+Where the top's slack differs
+-----------------------------
+
+``slack_correlation.py`` also splits the difference at each of the 1,000 worst endpoints
+into the launch clock latency, the capture clock latency, the data path delay and the rest
+(setup time and CRPR). The four parts add up exactly. On r11's top, global route against
+sign-off:
+
+.. list-table:: Global route less sign-off, r11 top, 1,000 worst endpoints (ps)
+   :header-rows: 1
+
+   * - Part
+     - Mean
+     - Standard deviation
+     - Largest part at
+   * - Launch clock
+     - -37.6
+     - 15.8
+     - 17 endpoints
+   * - Data path
+     - +60.2
+     - 23.4
+     - 938 endpoints
+   * - Capture clock
+     - +34.3
+     - 2.2
+     - 45 endpoints
+   * - Setup and CRPR
+     - +2.2
+     - 1.1
+     - none
+
+- The data path is the largest part. Its nets give +40.6 ps and its cells +19.6 ps. Nets
+  with more than 16 loads are underestimated by 8.6 ps each along the path, against
+  0.3 ps for nets with one load. Our fit matches each layer's summed resistance, while a
+  path sees the resistance from its driver to its load, so the next fit must weigh that.
+- The clock parts nearly cancel. Global route puts about 35 ps more latency on both the
+  launch and the capture path than extraction does.
+- Endpoints whose capture clock runs 50 to 75% on M2 to M4 read +63.4 ps against +52.3,
+  and that gap lies in the data part. The clock layers do not explain the miss.
+- r11's routed clock wire was 20,189 um on 913 nets, 75.3% of it on M2 to M4 (25.8% M2,
+  28.6% M3, 21.0% M4, 16.1% M5, 4.2% M6, 4.4% M7).
+
+The margin of 103 ps therefore covers mostly data-path resistance on high-fanout nets.
+The fanout limit of 64 in the flow's SDC mode goes at that cause. The margin stays until a
+routed run shows the residual spread.

@@ -105,6 +105,10 @@ hooks work round it:
   offset, and each lane pin early by the lane's 188 ps insertion delay. Early groups get
   delay buffers. The script ends with the shared ``post_cts.tcl``.
 
+The tree builder clusters the clock gates (``CTS_ARGS``) within 50 um, four at the most.
+Its default of 124 um left a slot gate of ``readers[0]`` 156 um from its leaf buffer, at
+393 ps on the gate's CLK pin in r11, where no later repair looks.
+
 The first pass gives 58 ps of core_clk skew, and half the SRAM pins inside their window
 (run r07). The lane keeps the stock tree, which gives it 14 ps of skew.
 
@@ -172,6 +176,13 @@ Both levels use full scan with SDFH flops, swapped and stitched by our own hooks
   lane weighing its chain length. Each chain then runs as a serpentine over an even
   number of columns about 20 um wide, so that it starts and ends on the south edge.
   The stitch leaves ``scan_chains.txt`` in the results folder.
+- Restitch (``scan_restitch.tcl``, at the top after the clock tree and before hold repair).
+  Within each chain the members of one clock leaf are brought together, each followed by
+  the nearest member left, and the leaves follow in the order of their first member. A
+  scan path then crosses between leaves once for each leaf, and the rest connect flops
+  that share a leaf buffer, which need no hold buffer. The chains keep their members and
+  lengths. On r11's placement the leaf crossings fell from 4,021 to 898 and the tree step's
+  hold buffers from 4,638 to 1,737.
 - SDFH has only QN, so every flop inverts. A chain is inverted end to end when it holds
   an odd number of flops, counting those inside the lanes.
 
@@ -233,6 +244,12 @@ Every port budget counts from the mean clock arrival at the registers
 Uncertainty is 28 ps setup and 8 ps hold on ``core_clk`` and 67 and 8 ps on ``ch_clk``. Cells
 and nets take 5% early and late derates, and ``fakeram_256x64`` takes 10% each way
 because it has only a typical view.
+
+The implementation mode also limits fanout to 64 at the top. Extracted, nets of more than
+64 loads had up to 1.85 times the slew that global route estimated (median 1.29, r11),
+while nets with 1 to 8 loads agreed. On the worst of them the resistance from the driver to
+the farthest load was 2,984 ohm extracted against 1,410 ohm estimated. The resize step lifts the constant on ``test_mode`` (PRE_RESIZE_TCL),
+because repair leaves a constant net alone and the port's 400 um net reached 395 ps.
 
 The lane's Liberty views take an early derate of 0.87 at the top, in place of 0.95.
 ``write_timing_model`` gives each lane output one arc, taken from the late analysis
