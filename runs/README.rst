@@ -148,3 +148,13 @@ figures.
      - 0
      - 0
      - 6,022
+   * - r12
+     - 28f7bd1 to 451d974
+     - pronghorn_ecc
+     - trials at the tree step and global route (stopped)
+     - +118.4 (tree, estimate)
+     - 
+     - 
+     - 958 with the clock on M4 and M5, 0 on M4 to M7
+     - 
+     - 
