@@ -286,22 +286,90 @@ signoff-pronghorn_ecc: lane-abstract final-pronghorn_ecc signoff-row_lane
 	-$(SIGNOFF) run signoff/pronghorn_ecc.toml -j 8 --record > build/signoff_pronghorn_ecc.log 2>&1
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the routed top, for chip
-# integration. Each Liberty corner is written in a session of its own.
-HANDOFF := build/handoff
+# The views of the routed top for chip integration, from the results that make signoff leaves.
+# The target names no stage, stamp or view rule, so that it never starts the flow, and stops
+# when a result is missing. The SPEF is sign-off's own extraction, and each netlist must be
+# the one that sign-off exported and proved.
+HANDOFF         := build/handoff
+HANDOFF_WORK    := build/handoff_work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
+handoff_top     := $(call results,pronghorn_ecc)
+handoff_lane    := $(call results,row_lane)
+handoff_inputs  := $(handoff_top)/6_final.odb $(handoff_top)/6_final.gds $(handoff_top)/6_final.def \
+                   $(handoff_top)/6_final.v $(handoff_lane)/6_final.def $(handoff_lane)/6_final.v \
+                   $(LANE_VIEWS) $(foreach level,$(LEVELS),build/signoff/$(level)/layout/final.v \
+                   $(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(level)/parasitics/$(corner).spef))
+orfs_value       = $(call orfs,pronghorn_ecc) print-$(1) | sed 's/^$(1): //'
 
 .PHONY: handoff
-handoff: $(call results,pronghorn_ecc)/6_final.odb
-	mkdir -p $(HANDOFF)
-	for corner in slow typical fast; do \
-	  $(call orfs,pronghorn_ecc) do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner; \
-	  cp $(call results,pronghorn_ecc)/pronghorn_ecc_$$corner.lib $(HANDOFF)/; \
+handoff:
+	@for file in $(handoff_inputs); do \
+	  [ -s $$file ] || { echo "handoff: $$file is missing, make signoff builds it"; exit 1; }; \
 	done
-	cp $(call results,pronghorn_ecc)/pronghorn_ecc.lef $(HANDOFF)/
-	cp $(call results,pronghorn_ecc)/6_final.gds $(HANDOFF)/pronghorn_ecc.gds
-	cp $(call results,pronghorn_ecc)/6_final.v $(HANDOFF)/pronghorn_ecc.v
-	cp $(call results,pronghorn_ecc)/6_final.spef $(HANDOFF)/pronghorn_ecc.spef
-	cp flow/constraints/pronghorn_ecc.sdc $(HANDOFF)/pronghorn_ecc.sdc
+	@for level in $(LEVELS); do \
+	  cmp -s build/$$level/results/asap7/$$level/base/6_final.v build/signoff/$$level/layout/final.v \
+	    || { echo "handoff: sign-off has not read the routed $$level netlist, run make signoff"; exit 1; }; \
+	  [ build/signoff/$$level/parasitics/SS.spef -nt build/$$level/results/asap7/$$level/base/6_final.odb ] \
+	    || { echo "handoff: the $$level SPEF is older than its routed database, run make signoff"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+
+	# Liberty lists. The top has no typical corner in the flow, so that list is put together here.
+	$(call orfs_value,SLOW_LIB_FILES) > $(HANDOFF_WORK)/libs_SS.txt
+	$(call orfs_value,FAST_LIB_FILES) > $(HANDOFF_WORK)/libs_FF.txt
+	echo "$$($(call orfs_value,TC_NLDM_LIB_FILES)) $$($(call orfs_value,ADDITIONAL_LIBS)) \
+	  $(LANE_ABSTRACT)/row_lane_typical.lib" > $(HANDOFF_WORK)/libs_TT.txt
+
+	# Copies
+	cp $(handoff_top)/6_final.gds $(HANDOFF)/pronghorn_ecc.gds
+	cp $(handoff_top)/6_final.v $(HANDOFF)/pronghorn_ecc.v
+	cp $(handoff_lane)/6_final.v $(HANDOFF)/row_lane.v
+	cp $(LANE_ABSTRACT)/row_lane.lef $(HANDOFF)/row_lane.lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp build/signoff/pronghorn_ecc/parasitics/$$corner.spef $(HANDOFF)/pronghorn_ecc_$$corner.spef; \
+	  cp build/signoff/row_lane/parasitics/$$corner.spef $(HANDOFF)/row_lane_$$corner.spef; \
+	done
+
+	# Liberty of each corner in a session of its own, and the LEF with the first
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_LIBS="$$(cat $(HANDOFF_WORK)/libs_$$corner.txt)" HANDOFF_DB=$(handoff_top)/6_final.odb \
+	  HANDOFF_SPEF=$(HANDOFF)/pronghorn_ecc_$$corner.spef HANDOFF_SDC=flow/constraints/pronghorn_ecc.sdc \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIBERTY=$(HANDOFF)/pronghorn_ecc_$$corner.lib \
+	  HANDOFF_LEF=$$([ $$corner = SS ] && echo $(HANDOFF)/pronghorn_ecc.lef) \
+	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/abstract_$$corner.log; exit 1; }; \
+	done
+
+	# SDC of each mode, in a session of its own
+	for mode in $(HANDOFF_MODES); do \
+	  SDC_MODE=$$mode HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_OUT=$(HANDOFF) \
+	  HANDOFF_NETLIST=$(HANDOFF)/pronghorn_ecc.v HANDOFF_SDC=flow/constraints/pronghorn_ecc.sdc \
+	    sta -no_init -exit -threads $(NUM_CORES) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
+
+	# Checks. The netlists have none of their own, because sign-off proved them (equiv and rtl).
+	$(HANDOFF_PYTHON) scripts/handoff_check_gds.py --gds $(HANDOFF)/pronghorn_ecc.gds --top pronghorn_ecc \
+	  --def $(handoff_top)/6_final.def --block row_lane=$(handoff_lane)/6_final.def --allow-empty 'fakeram*' \
+	  | tee $(HANDOFF_WORK)/check_gds.txt
+	LEF_CHECK_DB=$(handoff_top)/6_final.odb LEF_CHECK_LEF=$(HANDOFF)/pronghorn_ecc.lef \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/handoff_check_lef.tcl | grep -v '^\[INFO' | tee $(HANDOFF_WORK)/check_lef.txt
+	SPEF_LIBS="$$(cat $(HANDOFF_WORK)/libs_SS.txt)" \
+	SPEF_CHECKS="$(foreach corner,$(HANDOFF_CORNERS),pronghorn_ecc $(HANDOFF)/pronghorn_ecc.v $(HANDOFF)/pronghorn_ecc_$(corner).spef \
+	  row_lane $(HANDOFF)/row_lane.v $(HANDOFF)/row_lane_$(corner).spef)" \
+	  sta -no_init -exit -threads $(NUM_CORES) scripts/handoff_check_spef.tcl | grep -v '^Warning 1212' | tee $(HANDOFF_WORK)/check_spef.txt
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) scripts/handoff_check_liberty.py --corner $$corner --liberty $(HANDOFF)/pronghorn_ecc_$$corner.lib \
+	    --netlist $(HANDOFF)/pronghorn_ecc.v --spef $(HANDOFF)/pronghorn_ecc_$$corner.spef \
+	    --sdc flow/constraints/pronghorn_ecc.sdc --libs "$$(cat $(HANDOFF_WORK)/libs_$$corner.txt)" \
+	    --scratch $(HANDOFF_WORK)/liberty --threads $(NUM_CORES) | tee $(HANDOFF_WORK)/check_liberty_$$corner.txt; \
+	done
+	$(PYTHON) scripts/handoff_check_sdc.py --views $(HANDOFF) --netlist $(HANDOFF)/pronghorn_ecc.v \
+	  --sdc flow/constraints/pronghorn_ecc.sdc --libs $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS) \
+	  --modes $(HANDOFF_MODES) --scratch $(HANDOFF_WORK)/sdc --threads $(NUM_CORES) | tee $(HANDOFF_WORK)/check_sdc.txt
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: generated files, models, the unit and top-level

@@ -140,6 +140,208 @@ minutes at four threads. On r11's routed top the script's first part found hold 
 (with the lane views' early derate of 0.87) and 34 slew violations, and placed 3 buffers
 for slew and 47 for hold.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed top for chip integration into
+``build/handoff/``. It reads what ``make signoff`` leaves: the final databases of both
+levels, the lane's abstract, and sign-off's own netlist export and extraction under
+``build/signoff/LEVEL/``. The target has no stage, stamp or view rule as a prerequisite,
+so it never starts the flow. It stops before writing anything when one of these files is
+missing, when sign-off's netlist of a level differs from that level's ``6_final.v``, or
+when sign-off's SPEF is older than the routed database. The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - View
+     - Files
+     - Written by
+   * - GDS
+     - ``pronghorn_ecc.gds``
+     - A copy of the top's ``6_final.gds``, into which ORFS has merged the lane's GDS
+       (``ADDITIONAL_GDS``)
+   * - LEF
+     - ``pronghorn_ecc.lef``, ``row_lane.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the top's ``6_final.odb``, and the
+       lane's abstract as the top was built on it
+   * - Liberty
+     - ``pronghorn_ecc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``write_timing_model`` in ``flow/scripts/handoff_abstract.tcl``, one OpenROAD session
+       for each corner
+   * - Netlist
+     - ``pronghorn_ecc.v``, ``row_lane.v``
+     - Copies of each level's ``6_final.v``
+   * - SPEF
+     - ``pronghorn_ecc_SS.spef`` and so on, and the same for ``row_lane``
+     - Copies of sign-off's OpenRCX extraction of each level at SS, TT and FF
+   * - SDC
+     - ``pronghorn_ecc_func.sdc``, ``pronghorn_ecc_shift.sdc``
+     - ``write_sdc`` in ``flow/scripts/handoff_sdc.tcl``, after the committed SDC is read
+       in that mode, one session for each mode
+
+Liberty
+~~~~~~~
+
+Each corner is written in a session of its own, because with several corners loaded the
+fast view gets the slow clock-to-output. The session reads the corner's libraries, the
+routed database and the corner's SPEF, then the top SDC in its ``views`` mode with the
+clock tree built. That mode is the implementation mode with the inputs at a 25 ps
+transition instead of the ``BUFx4_ASAP7_75t_R`` driving cell, because
+``write_timing_model`` would fold the driving cell's delay into every arc. The flow keeps
+the driving cell. The SPEF is read again after the SDC, since a ``set_load``
+made after ``read_spef`` is timed wrongly until then. The top's configuration has no
+typical corner, so the target builds that list from the TC libraries, the SRAM's view and
+``row_lane_typical.lib``.
+
+The integrator should note what the model holds:
+
+- Nominal delays. ``write_timing_model`` leaves out the SDC's derates and clock
+  uncertainty. The chip's derates reach the model's clock-to-output arcs, but not its
+  setup and hold constraints.
+- The clock insertion delay, as a clock tree path on each clock pin. Clocks must be
+  propagated, because with an ideal clock OpenSTA takes that delay back out of every arc.
+- The functional timing of the implementation mode. ``scan_en`` has no arc and
+  ``test_mode`` is held at 0, so shift timing needs the netlist, SPEF and shift SDC.
+- One clock-to-output table for each edge, from the late analysis. Hold at the receiver
+  of an output reads up to 25 ps optimistic at SS (table below).
+
+The SPEF of the three corners is one and the same extraction, because ASAP7 has a single
+set of extraction rules. The written SDC carries each port budget with its reference pin
+resolved, so it can be read without the sign-off tool's SDC procedures.
+
+Checks
+~~~~~~
+
+Each view is checked once after it is written, and ``make handoff`` fails on the first
+check that fails. Logs, Liberty lists and check reports are kept in ``build/handoff_work/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - View
+     - Script
+     - Fails when
+   * - GDS
+     - ``scripts/handoff_check_gds.py`` (KLayout)
+     - The top cell is not the only one, or its bounding box is not the die of
+       ``6_final.def``. A component of the DEF is missing from the top cell or has no
+       layout (``fakeram*`` aside). The ``row_lane`` cell does not span the lane's die or
+       lacks an instance of the lane's DEF.
+   * - LEF
+     - ``scripts/handoff_check_lef.tcl`` (OpenROAD)
+     - Read beside the routed database, the macro is not a BLOCK of the die's size, a port
+       has no pin of the same type on the same layers, a pin reaches outside the outline,
+       or there is no obstruction.
+   * - SPEF
+     - ``scripts/handoff_check_spef.tcl``
+     - Read onto its level's netlist, it gives a warning or leaves a driver with loads
+       without parasitics.
+   * - Liberty
+     - ``scripts/handoff_check_liberty.py`` with ``scripts/handoff_boundary.tcl``
+     - The model, timed in a wrapper, disagrees with the routed top at a port (see below).
+   * - Netlist
+     - none of its own
+     - The target copies only a netlist that is identical to the one that sign-off proved
+       against the synthesized netlist and the RTL (checks ``equiv`` and ``rtl``).
+   * - SDC
+     - ``scripts/handoff_check_sdc.py`` with ``scripts/handoff_endpoints.tcl``
+     - Read without ``SDC_MODE`` in a fresh session, the written file gives a warning, or
+       the slack of one of the 200 worst endpoints of each path group, corner and side
+       differs by more than 0.01 ps from the committed SDC read in that mode.
+
+The Liberty check runs two sessions for each corner. The first times the routed netlist
+with the corner's SPEF and libraries and the SDC in its views mode, with the derates and the
+uncertainty taken out, since the model holds neither. It reports the worst setup and hold
+path of every port, with its launch time at an input and its required time at an output.
+The second reads only the written Liberty, instantiates the cell in a wrapper with the
+netlist's ports, propagates the clocks, and sets those launch and required times as input
+and output delays. The slacks must agree within these tolerances:
+
+- Setup and hold at the inputs, 1 ps. The model's constraints are the flat paths' own
+  figures, so only rounding separates them.
+- Clock to output, 1 ps late, and early by 1 ps plus the delay of the route from the last
+  driver into the pin. The model holds that route as a pin capacitance and loses its
+  resistance.
+- Output hold is printed and not judged, for the reason given above. ``core_rst_n`` and
+  ``ch_rst_n`` are bounded by ``set_max_delay`` without a clock and are not compared.
+
+Results
+~~~~~~~
+
+We ran ``make handoff`` on a copy of the r11 build (commit 03b1c37), with two threads.
+It took 17 minutes. The SDC's views mode was added for it, and the flow's own
+implementation mode is unchanged, so the r11 database and the views agree on constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Liberty check, largest difference (ps)
+     - SS
+     - TT
+     - FF
+   * - Setup and hold at the inputs
+     - 0.001
+     - 0.001
+     - 0.001
+   * - Clock to output (``host_restart``, model early)
+     - 7.9
+     - 9.3
+     - 10.3
+   * - Route into the ``host_restart`` pin
+     - 70.7
+     - 69.0
+     - 65.8
+   * - Output hold, not judged
+     - 25.1
+     - 18.2
+     - 15.3
+
+- GDS: 139,672 instances of 224 masters placed as in the DEF, and all 15,756 instances of
+  the lane's DEF inside ``row_lane``. The 18 ``fakeram_256x64`` cells are empty, because
+  the platform has no layout for the SRAM.
+- LEF: 282.96 x 176.85 um, 295 pins for 295 ports. The obstructions cover M1 to M9 and
+  the Vt implant layers.
+- SPEF: no warning on either level. The 538 drivers of the top without parasitics are
+  all the tree builder's dummy clock loads, which drive nothing.
+- SDC: 3,000 endpoints in func and 1,554 in shift agree to 0.0000 ps. Worst setup is
+  +7.73 ps and worst hold -6.28 ps, because the committed SDC now derates the lane views
+  0.87 early. With the SDC of r11 the same check gave r11's sign-off figures, +7.73 and
+  -0.02 ps.
+- Every output route is under 12 ps except that of ``host_restart`` (70.7 ps at SS, with
+  a 270 ps slew at the pin), which sets the clock-to-output figure above.
+
+Each check was run once on a bad input and failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Check
+     - Input
+     - Result
+   * - GDS
+     - The top GDS with the ``row_lane`` cell emptied
+     - 0 of 15,756 lane instances, no layout
+   * - LEF
+     - The LEF with its width set to 280.00 um
+     - Size and 138 pins outside the outline
+   * - SPEF
+     - The top SPEF without its last 1,000 nets, and the lane SPEF on the top netlist
+     - 1,000 loaded drivers without parasitics, 46,104 warnings
+   * - Liberty
+     - SS written from the r11 SDC, with the driving cell in the implementation mode
+     - Inputs off by up to 27.7 ps, outputs by 24.7 ps
+   * - SDC
+     - The written func SDC without the setup uncertainty of ``core_clk``
+     - 600 endpoints off by 28.0 ps
+
+Not run: ``make handoff`` after a fresh ``make signoff``, and any use of the views in a
+chip-level flow or by a timer other than OpenSTA.
+
 Synthesis
 ---------
 

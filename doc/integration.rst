@@ -14,23 +14,25 @@ SRAM's typical-only view (its timing, power and IR drop) are marked as estimates
 Views
 -----
 
-- ``make handoff`` was not run on the r11 build, so no LEF or Liberty of the top exists
-  for r11 yet. The LEF facts below come from a LEF that we wrote from r11's
-  ``6_final.odb`` with ``write_abstract_lef -bloat_occupied_layers``, the command that
-  ``make handoff`` runs. The pin and supply positions are read from r11's ``6_final.def``.
+- ``make handoff`` writes every view from the results that ``make signoff`` leaves and
+  checks each one after writing it (see the hand-off views in the flow chapter). It was
+  run on a copy of the r11 build. The pin and supply positions below are read from r11's
+  ``6_final.def``.
 - The GDS contains the layout of the three lanes. The fakeram_256x64 cells in it are
   empty, because the kit has only an abstract of the SRAM, so the chip must place the SRAM
   layout of its own library under those 18 instances.
-- The netlist and SPEF stop at each ``row_lane`` instance. Flat simulation or flat timing
-  also needs the lane's own ``6_final.v`` and ``6_final.spef`` from
-  ``build/row_lane/results/asap7/row_lane/base/``, read once for each instance (as
-  ``scripts/flat_timing.tcl`` does with ``read_spef -path``). ``make handoff`` does not
-  copy them.
-- The SDC must be read with ``SDC_MODE`` set to ``func`` or ``shift``. Unset, it gives
-  the implementation mode of the flow, which leaves ``scan_en`` unconstrained.
-- The SDC sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which exists only for
-  OpenROAD and OpenSTA on the build machine. Another timer needs those lines replaced by
-  plain ``-clock`` delays and the insertion delays of the clock table below.
+- The top's netlist and SPEF stop at each ``row_lane`` instance. ``make handoff`` also
+  delivers the lane's netlist and SPEF at each corner (``row_lane.v``,
+  ``row_lane_SS.spef`` and so on). Flat simulation or flat timing reads them once for each
+  instance, as ``scripts/flat_timing.tcl`` does with ``read_spef -path``.
+- The delivered SDC of each mode (``pronghorn_ecc_func.sdc``, ``pronghorn_ecc_shift.sdc``)
+  is written out by ``write_sdc`` with every port budget's reference pin resolved, so it
+  reads in any SDC timer. The committed SDC instead must be read with ``SDC_MODE`` set to
+  ``func`` or ``shift``, and it sources the sign-off tool's SDC procedures for
+  ``at_mean_arrival``.
+- The Liberty views hold nominal delays, with no derate and no clock uncertainty, and need
+  propagated clocks. They have no ``scan_en`` arcs, so shift timing needs the netlist,
+  SPEF and shift SDC.
 
 Outline and keep-outs
 ---------------------
@@ -529,4 +531,3 @@ Some checks were partial or could not be made:
 - ASAP7 has no LVS deck. The metal and vias were traced to the cell pins without device
   extraction, and the lanes only to their pins.
 - Gate-level simulation ran without delays, and scan capture was not timed.
-- The handoff views of r11 have not been built (see Views).

@@ -5,8 +5,14 @@ set sdc_mode implementation
 if {[info exists ::env(SDC_MODE)]} {
   set sdc_mode $::env(SDC_MODE)
 }
-if {$sdc_mode ni {implementation func shift}} {
+if {$sdc_mode ni {implementation views func shift}} {
   error "pronghorn_ecc.sdc: unknown SDC_MODE $sdc_mode"
+}
+# The hand-off views are written in the implementation mode with a plain input transition,
+# because write_timing_model would fold a driving cell's delay into every arc.
+set plain_inputs [expr {$sdc_mode eq "views"}]
+if {$plain_inputs} {
+  set sdc_mode implementation
 }
 
 if {$sdc_mode eq "shift"} {
@@ -55,7 +61,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$plain_inputs} {
+  set_input_transition 25 [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set channel_outputs [get_ports {ch0_tdata* ch0_tuser ch0_tlast ch0_tvalid ch1_tdata* ch1_tuser ch1_tlast ch1_tvalid}]
 set_load 4 [all_outputs]
 # Channel outputs drive a repeated route to sequencers across the die.
