@@ -158,3 +158,13 @@ figures.
      - 958 with the clock on M4 and M5, 0 on M4 to M7
      - 
      - 
+   * - r14
+     - 73278e0
+     - pronghorn_ecc
+     - global route (trial, four threads)
+     - +54.1 (estimate)
+     - 
+     - -3.0 (estimate)
+     - 0
+     - 
+     - 
