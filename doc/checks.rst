@@ -261,7 +261,11 @@ the modes::
     timeout 3600 sta -no_init -exit -threads 4 scripts/flat_timing.tcl
 
 The fast corner takes the ``_FF_`` Liberty and ``FF.spef``, and the typical one ``_TT_`` and
-``TT.spef``. On r09 it failed with -162.7 ps of setup at SS and -38.3 ps of hold at FF,
+``TT.spef``. A known weakness: scripts of the hand-off checks that read two modes in one
+session with a relink in between saw the second ``read_sdc`` fail at random, with a port
+that already had an input delay with a reference pin. This script does the same. It then
+fails loudly rather than passing, and it has not failed so in any logged run, but one
+session a mode would remove the risk. On r09 it failed with -162.7 ps of setup at SS and -38.3 ps of hold at FF,
 where sign-off of the top alone read -162.7 and -33.6 ps. Before the levels were routed we
 ran it on a scratch top of nine registers and two copies of the routed
 scratch design above, whose top SPEF we wrote by script. It failed on these inputs:
