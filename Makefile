@@ -35,7 +35,7 @@ FORCE:
 
 # KIT
 KIT       := build/kit/asap7
-KIT_FILES := $(KIT)/.stock.sha256 $(KIT)/config.mk '$(KIT)/setRC_*.tcl' $(KIT)/dont_use.txt '$(KIT)/vt/*.txt'
+KIT_FILES := $(KIT)/.stock.sha256 $(KIT)/config.mk '$(KIT)/setRC*.tcl' $(KIT)/dont_use.txt '$(KIT)/vt/*.txt'
 
 .PHONY: kit
 kit:

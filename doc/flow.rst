@@ -79,13 +79,15 @@ Liberty so stay where ``PLATFORM_DIR`` points for every later stage.
 - Routing. Signals route on M2 to M7, and M1 holds cell pins and rails. M8 and M9 carry
   only the power grid. They have no resistance in the stock ``setRC.tcl``, which stops IR
   analysis (PSM-0021), so the kit adds the extraction rules' values.
-- Layer RC. Each level reads its own ``setRC_LEVEL.tcl`` (``SET_RC_TCL``), which is the
-  stock ``setRC.tcl`` followed by ``flow/kit/layer_rc_LEVEL.tcl``, the per-layer and per-wire
+- Layer RC. Each level reads its own ``setRC_LEVEL.tcl`` (``LAYER_PARASITICS_FILE``, which
+  ORFS's loader reads in place of ``setRC.tcl``; it never reads ``SET_RC_TCL``), which is the
+  stock ``setRC.tcl`` with the power layers, followed by ``flow/kit/layer_rc_LEVEL.tcl``, the per-layer and per-wire
   figures fitted by ``scripts/fit_layer_rc.py`` to the OpenRCX extraction of that level
   alone. Its later ``set_layer_rc`` and ``set_wire_rc`` lines replace the stock estimates and
   keep the stock via resistances. A joint fit over both levels read the lane's M5 capacitance
-  28% high in run r11 (0.171 against the lane's own 0.130 fF/um). The fits, their checks and the stage margins drawn from them are in
-  the correlation chapter.
+  28% high in run r11 (0.171 against the lane's own 0.130 fF/um). Detail placement sources the kit's ``setRC.tcl`` itself, so that
+  file keeps the stock figures with the power layers. The fits, their checks and the stage
+  margins drawn from them are in the correlation chapter.
 
 Clock tree at the top
 ---------------------
