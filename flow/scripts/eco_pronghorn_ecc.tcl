@@ -29,9 +29,11 @@ proc eco_violations {hold_margin} {
     $setup $hold $slews $caps]
   return [expr {$hold < $hold_margin || $slews > 0 || $caps > 0}]
 }
+# extract_parasitics drops the router's patches from the wires, so the routed database is
+# copied rather than written again.
 if {![eco_violations $hold_margin]} {
   utl::info FLW 922 "ECO: nothing to mend, the routed database stands."
-  write_db $output
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $output
   exit
 }
 
@@ -43,7 +45,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# repair_design leaves a constant net alone, so test_mode is freed while it runs.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin $hold_margin
 
 set locked {}
@@ -90,8 +95,9 @@ check_placement
 global_connect
 
 # RESULT
+# The database is written before the extraction, which would drop the router's patches.
+write_db $output
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_output.spef
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_output.spef }
 eco_violations $hold_margin
-write_db $output
