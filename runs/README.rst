@@ -168,3 +168,23 @@ figures.
      - 0
      - 
      - 
+   * - r13
+     - cea9148
+     - row_lane
+     - GDS, SIGNOFF PASS (make signoff, stock layer RC)
+     - +6.6
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 1,138
+   * - r13
+     - cea9148
+     - pronghorn_ecc
+     - GDS after the ECO stage, SIGNOFF FAIL (routing, drc, lvs from the ECO's lost patches)
+     - +61.3
+     - 0
+     - +1.03
+     - 0
+     - 22,742
+     - 6,074
