@@ -55,8 +55,12 @@ for these reasons:
   nets already get the tree builder's double spacing.
 
 With the range, global route estimated setup at +40.8 ps and found 896 hold endpoints
-before repair (worst -119.5 ps), against +57.6 ps and 652 endpoints in r11. The extracted
-skew is measured on the routed top by the clock report.
+before repair (worst -119.5 ps), against +57.6 ps and 652 endpoints in r11. On the routed
+top of r13 the clock report found 102.9 ps of skew at the core_clk registers (120.2 ps in
+r11), 6 of the 18 SRAM clock pins inside their window (3 in r11), and the lanes' pins 172 to
+201 ps before the register mean. Setup after extraction rose from +7.7 to +61.3 ps. Note
+that r13 built its tree on the stock M4 and M5 figures, because the fitted file did not
+reach ORFS in that run.
 
 Modes
 -----

@@ -389,7 +389,10 @@ keeps the stock figures on M6 and M7, which it never routes on. In r11 the lane'
 puts its global-route capacitance 3.54% high in total and within 1.6% on each layer, and
 the top's own fit puts the top's 1.00% low in total and within 0.26% on each layer. These
 figures are in-sample, since they come from the databases that were fitted, and the run
-after the fit is the one that counts.
+after the fit is the one that counts. That run, r13, built both levels on the stock
+figures, because ORFS reads ``LAYER_PARASITICS_FILE`` and not ``SET_RC_TCL``. Checked
+against it, the top's fit held (-0.83% in total, at most 3.83% on M7), and the lane's
+missed on M5 (19.87% high on 46 nets, +3.35% in total).
 
 .. list-table:: Fits per level on r11, C in fF/um, R in ohm/um
    :header-rows: 1
