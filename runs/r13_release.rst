@@ -98,6 +98,11 @@ The lane gave SIGNOFF PASS (setup +6.6 ps, hold +10.7 ps, 1.395 mW). The top gav
      - 129.5 mW, 1.379%
      - 129.6 mW, 1.545%
 
+With the pending list of cc034da, which lists these four checks, ``signoff`` on the same
+build (in a folder of its own) gave::
+
+    SIGNOFF OPEN pronghorn_ecc (not signed off): 26 passed; open: routing, drc, lvs, electrical
+
 The routing, DRC and LVS failures come from the ECO stage's missing patches::
 
     fail rules/Min_Area/M2 15425 in .../routing/violations.txt
