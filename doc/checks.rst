@@ -206,8 +206,9 @@ top of r09 with its three lanes passes at 15.0%.
 Clock tree
 ----------
 
-``scripts/clock_report.tcl`` runs in OpenROAD on a database after clock tree synthesis or
-routing, with the SDC. The arrival of a clock pin is taken midway between its early and
+``scripts/clock_report.tcl`` runs on a routed netlist with its SPEF in OpenSTA
+(``CLOCK_NETLIST``), or on a database after clock tree synthesis in OpenROAD
+(``CLOCK_DB``), with the SDC. The arrival of a clock pin is taken midway between its early and
 late arrival of the rising edge. For every clock it prints the insertion delay (count,
 minimum, mean, maximum and skew) at all registers and at the registers on paths from or
 to the ports that match ``CLOCK_PORTS`` (default ``host_* ch0_* ch1_*``), and how far those
@@ -222,8 +223,26 @@ figure is the range of the offsets. The number of SRAM clock pins must equal
 ``CLOCK_SRAMS`` (default 18). With ``CLOCK_SRAMS=0`` (row_lane) only the tree is reported
 and the figure is ``none``.
 
-Without ``CLOCK_SPEF`` the wires are estimated from placement with the RC of
-``CLOCK_RC``. A routed database needs its SPEF. Each corner is a session of its own::
+A routed design is read from its Verilog netlist. OpenROAD's database does not match
+sign-off's SPEF names that hold both a slash and a bracket, such as the clock buffers of
+the gated subtrees: on r13's top, 1,029 drivers were left without parasitics and OpenROAD
+printed only warnings. Any warning from ``read_spef`` is therefore a failure. Run on r13's
+database with sign-off's SPEF, the check fails with 2,002 warnings; run on r13's netlist,
+it reads every net and gives 112.6 ps of core_clk skew and SRAM pins -17.4 to 112.7 ps
+early (the database run had printed 102.9 ps and -23.4 to 106.8 ps). SRAMs are the cells
+whose Liberty marks them as memories, and hardened blocks are the masters named in
+``CLOCK_BLOCKS`` (default ``row_lane``). The top is ``CLOCK_TOP`` (default
+``pronghorn_ecc``)::
+
+    CLOCK_NETLIST=build/signoff/pronghorn_ecc/layout/final.v \
+    CLOCK_SPEF=build/signoff/pronghorn_ecc/parasitics/SS.spef \
+    CLOCK_SDC=flow/constraints/pronghorn_ecc.sdc SDC_MODE=func \
+    CLOCK_LIBS="$(ls build/kit/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_SS_*) \
+        build/kit/asap7/lib/NLDM/fakeram_256x64.lib build/row_lane/abstract/row_lane_slow.lib" \
+    timeout 1800 sta -no_init -exit -threads 4 scripts/clock_report.tcl
+
+Without ``CLOCK_SPEF`` the wires of a database are estimated from placement with the RC of
+``CLOCK_RC``. Each corner is a session of its own::
 
     CLOCK_DB=build/pronghorn_ecc/results/asap7/pronghorn_ecc/base/4_cts.odb \
     CLOCK_SDC=flow/constraints/pronghorn_ecc.sdc SDC_MODE=func \

@@ -56,9 +56,12 @@ for these reasons:
 
 With the range, global route estimated setup at +40.8 ps and found 896 hold endpoints
 before repair (worst -119.5 ps), against +57.6 ps and 652 endpoints in r11. On the routed
-top of r13 the clock report found 102.9 ps of skew at the core_clk registers (120.2 ps in
-r11), 6 of the 18 SRAM clock pins inside their window (3 in r11), and the lanes' pins 172 to
-201 ps before the register mean. Setup after extraction rose from +7.7 to +61.3 ps. Note
+top of r13 the clock report, read again from the netlist (see the clock tree check in
+doc/checks.rst), finds 112.6 ps of skew at the core_clk registers, 6 of the 18 SRAM clock
+pins inside their window (-17.4 to 112.7 ps early), and the lanes' pins 178 to 207 ps
+before the register mean. Its first reading from the database had left 1,029 drivers
+without parasitics and printed 102.9 ps; r11's 120.2 ps came from the same kind of reading
+and was not repeated. Setup after extraction rose from +7.7 to +61.3 ps. Note
 that r13 built its tree on the stock M4 and M5 figures, because the fitted file did not
 reach ORFS in that run.
 

@@ -78,13 +78,13 @@ The lane gave SIGNOFF PASS (setup +6.6 ps, hold +10.7 ps, 1.395 mW). The top gav
      - 7 (``u_reset_control``, on ``test_mode``)
    * - core_clk skew at the registers (clock report)
      - 120.2 ps
-     - 102.9 ps
+     - 102.9 ps (112.6 ps read again from the netlist)
    * - SRAM clock pins inside 60 to 90 ps early
      - 3 of 18 (9.6 to 94.6)
-     - 6 of 18 (-23.4 to 106.8)
+     - 6 of 18 (-23.4 to 106.8; -17.4 to 112.7 from the netlist)
    * - Lane clock pins before the register mean
      - 167 to 191 ps
-     - 172 to 201 ps
+     - 172 to 201 ps (178 to 207 from the netlist)
    * - Flat utilization at placement, routed
      - 48.0%, 50.5%
      - 48.0%, 50.6%
@@ -136,3 +136,19 @@ Not checked
   lanes' registers.
 - The lane's layer RC was not fitted again on this lane.
 - ``make handoff`` was not run on this build.
+
+Clock report read again
+-----------------------
+
+The clock report of this run read sign-off's SPEF into OpenROAD's database, which did not
+match the names that hold a slash and a bracket (the gated subtrees' clock buffers), and
+left 1,029 drivers without parasitics with warnings only. The check now reads the netlist in
+OpenSTA and fails on any warning from ``read_spef``. On this run's netlist and SS SPEF it
+gives::
+
+    core_clk, period 943.000000 ps
+      all registers            6488     375.6    416.0    488.2    112.6
+      port registers            135     395.8    413.9    432.2     36.4
+    ch_clk, period 2222.000000 ps
+      all registers             310     161.8    173.7    177.5     15.7
+    CHECK clock_report FAIL -17.4..112.7 60..90

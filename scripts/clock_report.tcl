@@ -41,12 +41,29 @@ proc print_summary {label values} {
 
 if {[catch {
   # DESIGN
-  set database [required CLOCK_DB]
-  set sdc [required CLOCK_SDC]
+  # A routed design is read from its Verilog netlist in OpenSTA (CLOCK_NETLIST), since
+  # OpenROAD's database does not match sign-off's SPEF names that hold a bracket and a
+  # slash (1,029 drivers of r13 were left unannotated). A database (CLOCK_DB) serves the
+  # placement estimate after the tree.
   set libraries [required CLOCK_LIBS]
+  set sdc [required CLOCK_SDC]
+  set top [expr {[info exists ::env(CLOCK_TOP)] ? $::env(CLOCK_TOP) : "pronghorn_ecc"}]
+  set block_masters [expr {[info exists ::env(CLOCK_BLOCKS)] ? $::env(CLOCK_BLOCKS) : "row_lane"}]
+  if {[info exists ::env(CLOCK_NETLIST)] && $::env(CLOCK_NETLIST) ne ""} {
+    set design [required CLOCK_NETLIST]
+    set reader netlist
+  } else {
+    set design [required CLOCK_DB]
+    set reader database
+  }
   if {[catch {
-    read_db $database
     foreach library $libraries { read_liberty $library }
+    if {$reader eq "netlist"} {
+      read_verilog $design
+      link_design $top
+    } else {
+      read_db $design
+    }
     set ::clock_tree_built 1
     read_sdc $sdc
   } error]} {
@@ -54,26 +71,36 @@ if {[catch {
   }
 
   # PARASITICS
-  # A routed database needs its SPEF. Without one the wires are estimated from placement.
+  # A routed design needs its SPEF, and any warning while reading it is a failure, because
+  # the parasitics then do not fit the netlist. Without a SPEF the wires are estimated from
+  # placement.
   if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    if {[catch {read_spef [required CLOCK_SPEF]} error]} { fail "cannot read the SPEF: $error" }
-    set parasitics "SPEF $::env(CLOCK_SPEF)"
+    set spef [required CLOCK_SPEF]
+    sta::redirect_string_begin
+    set failed [catch {read_spef $spef} error]
+    set messages [sta::redirect_string_end]
+    if {$failed} { fail "cannot read the SPEF: $error" }
+    set warnings [regexp -all -inline -line {^(?:Warning|\[WARNING).*$} $messages]
+    if {[llength $warnings]} {
+      fail "$spef does not fit the design ([llength $warnings] warnings, first: [lindex $warnings 0])"
+    }
+    set parasitics "SPEF $spef"
   } else {
+    if {$reader eq "netlist"} { fail "a netlist needs CLOCK_SPEF" }
     if {[catch {source [required CLOCK_RC]; estimate_parasitics -placement} error]} { fail "cannot estimate parasitics: $error" }
     set parasitics "placement estimate"
   }
   set_propagated_clock [all_clocks]
 
   # SINKS
-  # Clock gates are not sinks. SRAMs and hardened blocks are listed apart from the registers.
-  set block [ord::get_db_block]
-  set macro_kind [dict create]
-  # Keyed by master name, because the database escapes instance names that the timer does not.
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      dict set macro_kind [$master getName] [expr {[string match fakeram* [$master getName]] ? "sram" : "block"}]
-    }
+  # Clock gates are not sinks. SRAMs (Liberty memories) and hardened blocks (the masters
+  # in CLOCK_BLOCKS) are listed apart from the registers.
+  proc macro_kind {cell} {
+    global block_masters
+    set master [get_lib_cells -of_objects $cell]
+    if {[get_property $master is_memory]} { return sram }
+    if {[get_name $master] in $block_masters} { return block }
+    return ""
   }
 
   set register_clock [dict create]   ;# clock -> {pin arrival}
@@ -88,9 +115,9 @@ if {[catch {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} { fail "[get_full_name $pin] is clocked by [llength $clocks] clocks" }
     set clock [get_name $clocks]
-    set reference [get_property [get_cells -of_objects $pin] ref_name]
-    if {[dict exists $macro_kind $reference]} {
-      if {[dict get $macro_kind $reference] eq "sram"} {
+    set kind [macro_kind [get_cells -of_objects $pin]]
+    if {$kind ne ""} {
+      if {$kind eq "sram"} {
         lappend sram_pins [list [get_full_name $pin] $clock $time]
       } else {
         lappend block_pins [list [get_full_name $pin] $clock $time]
@@ -135,7 +162,7 @@ if {[catch {
   }
 
   # REPORT
-  puts "design $database, parasitics from $parasitics"
+  puts "design $design ($reader), parasitics from $parasitics"
   puts [format "  %-22s %6s  %8s %8s %8s %8s" "insertion delay (ps)" count min mean max skew]
   set means [dict create]
   dict for {clock times} $register_clock {

@@ -49,10 +49,10 @@ for corner in SS TT FF; do
     timeout 3600 sta -no_init -exit -threads 4 scripts/flat_timing.tcl
 done
 SLOW_LIBS="$(ls $NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{R,L,SL}VT_SS_* | tr '\n' ' ') $NLDM/fakeram_256x64.lib"
-step clock_report_pronghorn_ecc env CLOCK_DB=$TOP_OUT/layout/final.odb CLOCK_SDC=flow/constraints/pronghorn_ecc.sdc SDC_MODE=func \
+step clock_report_pronghorn_ecc env CLOCK_NETLIST=$TOP_OUT/layout/final.v CLOCK_SDC=flow/constraints/pronghorn_ecc.sdc SDC_MODE=func \
   CLOCK_LIBS="$SLOW_LIBS build/row_lane/abstract/row_lane_slow.lib" \
   CLOCK_SPEF=$TOP_OUT/parasitics/SS.spef CLOCK_SRAMS=18 \
-  CLOCK_PORTS="host_* ch0_* ch1_*" timeout 1800 openroad -no_init -exit -threads 4 scripts/clock_report.tcl
+  CLOCK_PORTS="host_* ch0_* ch1_*" timeout 1800 sta -no_init -exit -threads 4 scripts/clock_report.tcl
 
 # CORRELATION
 # The stock RC is the platform's, since the kit's copies already carry the fitted lines.

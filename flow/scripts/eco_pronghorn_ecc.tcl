@@ -16,9 +16,12 @@ write_spef $spef
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 
 # VIOLATIONS
-# Hold is judged with a small margin, since this extraction and sign-off's differ by a few
-# ps. A database with nothing to mend passes through unchanged.
-set hold_margin 3                            ;# ps
+# Hold is judged and repaired to the flow's margin of 10 ps. Sign-off's extraction read the
+# top's hold about 2 ps worse than this one (r13: +1.03 ps after a target of 3 ps), and the
+# flat check reads the host inputs' hold about 4 ps worse again than the top alone, because
+# their budgets count from the mean clock arrival, which flat includes the lanes' registers
+# (r13: -3.2 ps at a host input). A database with nothing to mend passes through unchanged.
+set hold_margin 10                           ;# ps
 set slew_margin 10                           ;# % of the limit
 proc eco_violations {hold_margin} {
   set hold [worst_slack -min]
