@@ -123,10 +123,15 @@ content, and its ``5_4_eco.odb`` stands as ``5_route.odb``. Otherwise the routed
 is copied, as in the stock flow. The top runs ``flow/scripts/eco_pronghorn_ecc.tcl``:
 
 1. The routed top is extracted with OpenRCX, and the SPEF is read into both corners.
-2. With hold slack of 3 ps or more and no slew or capacitance violation, the database
+2. With hold slack of 12 ps or more and no slew or capacitance violation, the database
    passes through unchanged.
-3. Otherwise ``repair_design`` (10% margin) and ``repair_timing -hold`` (3 ps margin) run on
-   the extracted parasitics. Every cell that was there before and keeps its master is
+3. Otherwise ``repair_design`` (10% margin) and ``repair_timing -hold`` (12 ps margin) run on
+   the extracted parasitics. Of the 12 ps, about 2 ps is the difference between this
+   extraction and sign-off's (r13 reached +1.03 ps at sign-off after a target of 3 ps), and
+   6.7 ps is the flat check's reading of the host inputs: their budgets count from the mean
+   clock arrival, which in the flat design takes in the lanes' registers and lies 6.65 ps
+   earlier at FF (r13, u_host_ingest/beat_data[36]: +3.41 ps with the lane views, -3.24 ps
+   flat). Every cell that was there before and keeps its master is
    locked during detailed placement, so only new and resized cells move.
 4. The incremental global route gives the nets on changed cells new guides. Every wire is
    then destroyed, and the detailed router routes the whole top again from the guides at

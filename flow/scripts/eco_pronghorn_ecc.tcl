@@ -16,12 +16,13 @@ write_spef $spef
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 
 # VIOLATIONS
-# Hold is judged and repaired to the flow's margin of 10 ps. Sign-off's extraction read the
-# top's hold about 2 ps worse than this one (r13: +1.03 ps after a target of 3 ps), and the
-# flat check reads the host inputs' hold about 4 ps worse again than the top alone, because
-# their budgets count from the mean clock arrival, which flat includes the lanes' registers
-# (r13: -3.2 ps at a host input). A database with nothing to mend passes through unchanged.
-set hold_margin 10                           ;# ps
+# Hold is judged and repaired to 12 ps. Sign-off's extraction read the top's hold about
+# 2 ps worse than this one (r13: +1.03 ps after a target of 3 ps). The flat check reads the
+# host inputs' hold 6.7 ps worse again at FF (r13: -3.24 against +3.41 ps at
+# u_host_ingest/beat_data[36]), because their budgets count from the mean clock arrival,
+# which in the flat design takes in the lanes' registers and lies 6.65 ps earlier. A
+# database with nothing to mend passes through unchanged.
+set hold_margin 12                           ;# ps
 set slew_margin 10                           ;# % of the limit
 proc eco_violations {hold_margin} {
   set hold [worst_slack -min]
