@@ -69,6 +69,7 @@ place_scripts_pronghorn_ecc     := flow/scripts/pre_resize_pronghorn_ecc.tcl
 cts_scripts_pronghorn_ecc       := flow/scripts/cts_pronghorn_ecc_pre.tcl flow/scripts/cts_pronghorn_ecc_post.tcl \
                                    flow/scripts/clock_branches.tcl flow/scripts/scan_restitch.tcl \
                                    flow/scripts/scan_common.tcl
+grt_scripts_pronghorn_ecc       := flow/scripts/grt_pronghorn_ecc_pre.tcl flow/scripts/clock_branches.tcl
 eco_scripts_pronghorn_ecc       := flow/scripts/eco_pronghorn_ecc.tcl
 
 define stage_rules
@@ -132,7 +133,7 @@ cts-$(1): $(call results,$(1))/4_cts.odb
 
 # $(1) GLOBAL ROUTE
 build/$(1)/stamps/grt: build/$(1)/stamps/cts FORCE
-	@$$(STAMP) $$@ build/$(1)/stamps/cts flow/scripts/pre_global_route.tcl $$(settings)
+	@$$(STAMP) $$@ build/$(1)/stamps/cts flow/scripts/pre_global_route.tcl $$(grt_scripts_$(1)) $$(settings)
 
 $(call results,$(1))/5_1_grt.odb: build/$(1)/stamps/grt | $(call results,$(1))/4_cts.odb
 	$$(call orfs,$(1)) do-5_1_grt

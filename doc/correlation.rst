@@ -475,6 +475,15 @@ missed on M5 (19.87% high on 46 nets, +3.35% in total).
      - 12.5
      - 12.4
 
+The lane was fitted again on run r15 (``flow/kit/layer_rc_row_lane.tcl``), because r15's
+lane, built on the r11 fit, missed on M5 as r13's had: 22.32% high on 47 nets (+3.69% in
+total). The group of nets that run mostly on M5 is small, and its extracted capacitance
+was 74.0 fF on 58 nets in r11, 51.9 fF on 46 nets in r13 and 55.6 fF on 47 nets in r15.
+The r15 fit puts M5 at 0.1021 fF/um (0.1297 before) and leaves M2 to M4 within 2% of the
+r11 fit. Checked out of sample with ``scripts/check_layer_rc.py``, it passes on r13's lane
+(+2.90% in total, M5 -2.64%, at most -2.64% on a layer) and fails on r11's (M5 -18.84%).
+The run after r15 is the one that judges it.
+
 The Steiner estimates are 0.1754 fF/um and 28.5 ohm/um for the lane's signal nets and
 0.1925 fF/um and 25.3 ohm/um for the top's. The top's clock figure is not used, because
 its tree is estimated with the M4 and M5 figures (see the clock tree at the top in the

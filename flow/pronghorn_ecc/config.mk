@@ -99,4 +99,4 @@ export CAP_MARGIN  = 20
 export SETUP_SLACK_MARGIN   = 50
 export CTS_SETUP_MARGIN     = 118
 export GRT_SETUP_MARGIN     = 103
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_pronghorn_ecc_pre.tcl

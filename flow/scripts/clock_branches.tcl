@@ -3,11 +3,12 @@ set ::sram_clock_early 75                    ;# ps before the register mean, ins
 set ::lane_insertion 188                     ;# ps from the lane clock pin to its flops, slow corner
 set ::delay_step 27                          ;# ps of one delay buffer at the slow corner
 set ::tap_reach 80                           ;# um from a macro clock pin to the net it hangs from
-set ::tap_buffer BUFx4_ASAP7_75t_L           ;# 0.5 fF on the register tree
+set ::tap_buffer BUFx12f_ASAP7_75t_L         ;# drives the branch wire from the register tree
 set ::macro_buffer BUFx12f_ASAP7_75t_L       ;# drives the 25 fF SRAM clock pin
 set ::delay_buffer BUFx2_ASAP7_75t_L
 set ::late_derate 1.05
 set ::buffer_count 0
+set ::balance_stage placement                ;# or global_route
 
 # Both corners are loaded here, so the early arrival would be the fast corner's. The slow
 # corner's midpoint between early and late, which sign-off takes, is the late arrival over
@@ -118,6 +119,10 @@ proc walk_tree {net} {
 proc insert_clock_buffer {cell net pin location prefix} {
   set block [ord::get_db_block]
   incr ::buffer_count
+  # A later stage numbers on past the names that the tree step left.
+  while {[$block findInst ${prefix}_$::buffer_count] ne "NULL" || [$block findNet ${prefix}_net_$::buffer_count] ne "NULL"} {
+    incr ::buffer_count
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$::buffer_count]
   set output [odb::dbNet_create $block ${prefix}_net_$::buffer_count]
   $output setSigType CLOCK
@@ -139,11 +144,19 @@ proc add_delay {pin count} {
 }
 
 # Picks the register-tree net for a macro clock pin whose arrival, after the pin's own
-# branch, lies closest below the target. The branch is a BUFx4 at the tap, so that the tree
-# carries only its input, and a BUFx12f at the pin. It is estimated at 45 ps plus 0.2 ps for
-# each um between them. Nets beyond reach are taken only when no near one is early enough,
-# and nets no earlier than the latest time given are skipped.
-proc choose_tap {taps pin target latest {within_reach 0}} {
+# branch, lies closest below the target. The branch is a BUFx12f at the tap and a BUFx12f at
+# the pin, estimated at 55 ps plus 0.3 ps for each um between them. In r15 a BUFx4 at the
+# tap took 49 ps into 69 um of wire and left the pin buffer a 68 ps slew, so that branch
+# took 107 ps against the 59 ps then estimated, and most SRAM pins came out late. Nets
+# beyond tap_reach are taken only when no near one is early enough, nets beyond the reach
+# given are skipped, and so are nets no earlier than the latest time given.
+proc branch_arrival {tap pin} {
+  lassign [pin_location $pin] x y
+  lassign [pin_location $tap] tap_x tap_y
+  return [expr {[clock_arrival $tap] + 55.0 + 0.3 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+}
+
+proc choose_tap {taps pin target latest {reach 1e9}} {
   lassign [pin_location $pin] x y
   set best ""
   set best_cost 1e9
@@ -152,8 +165,8 @@ proc choose_tap {taps pin target latest {within_reach 0}} {
     if {$time >= $latest} continue
     lassign [pin_location $tap] tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$within_reach && $distance > $::tap_reach} continue
-    set cost [expr {$target - ($time + 45.0 + 0.2 * $distance)}]
+    if {$distance > $reach} continue
+    set cost [expr {$target - [branch_arrival $tap $pin]}]
     if {$cost < 0} { set cost [expr {1000.0 - $cost}] }
     if {$distance > $::tap_reach} { set cost [expr {$cost + 100.0 + $distance}] }
     if {$cost < $best_cost} {
@@ -206,10 +219,15 @@ proc remove_idle_buffers {} {
   return $removed
 }
 
+# At the tree step the wires are estimated again from placement. At global route the
+# changes are made in one pass on the routed estimate, and the flow routes the top again
+# afterwards.
 proc refresh {} {
   remove_idle_buffers
   detailed_placement
-  estimate_parasitics -placement
+  if {$::balance_stage ne "global_route"} {
+    estimate_parasitics -placement
+  }
 }
 
 # Fills ::taps and ::register_mean of one clock and returns its groups: each leaf buffer and
@@ -257,8 +275,8 @@ proc trim_registers {clock target} {
 # buffer of its own: SRAMs early by the planned offset, and lanes early by their own
 # insertion delay so that their flops meet the mean. A pin that lands early gets delay
 # buffers, and one that lands late is hung again from an earlier net.
-proc balance_macros {macro_pins target} {
-  for {set round 1} {$round <= 4} {incr round} {
+proc balance_macros {macro_pins target {rounds 4}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     survey core_clk
     set moved 0
     foreach entry $macro_pins {
@@ -274,8 +292,8 @@ proc balance_macros {macro_pins target} {
       } elseif {$error < -$::delay_step / 2.0} {
         set latest [clock_arrival [tap_of $pin]]
         # A far tap put a 377 um wire behind one BUFx4 (0.49 ns of slew at sign-off), so
-        # a late pin is hung again only from a net within reach.
-        set tap [choose_tap $::taps(core_clk) $pin [expr {$target - $early + $error}] $latest 1]
+        # a late pin is hung again only from a net within twice the reach, behind a BUFx12f.
+        set tap [choose_tap $::taps(core_clk) $pin [expr {$target - $early + $error}] $latest [expr {2 * $::tap_reach}]]
         if {$tap ne ""} {
           hang_pin $pin $tap
           incr moved
@@ -288,3 +306,80 @@ proc balance_macros {macro_pins target} {
   }
 }
 
+
+# GLOBAL-ROUTE BALANCE
+# The tree step balances on placement estimates, and global route moved some branches by
+# 40 to 100 ps (r13: four RS encoder gates 40 to 47 ps late at global route and 40 to 46 ps
+# late once extracted, after the tree step had delayed them as early). The global-route
+# estimate kept each group's offset from the mean within a few ps of extraction, so the
+# groups are set again from it.
+
+# The delay buffers directly ahead of a pin, nearest first.
+proc delay_chain {pin} {
+  set chain {}
+  set current $pin
+  while 1 {
+    set driver [driver_pin [get_nets -of_objects $current]]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match clock_delay_* [get_full_name $cell]]} break
+    lappend chain $cell
+    set current [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return $chain
+}
+
+# Joins a clock buffer's loads to its input net and removes it.
+proc remove_clock_buffer {cell} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [get_full_name $cell]]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getInst] getName] eq [$inst getName]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Each group that lies early by half a delay step or more gets delay buffers, and each
+# late one loses the delay buffers ahead of it. A group still late with none left, a gate
+# by half a step or a leaf by one and a half, is hung from an earlier net within reach.
+proc rebalance_registers {clock target} {
+  set added 0
+  set removed 0
+  set hung 0
+  foreach group [survey $clock] {
+    lassign $group kind pin registers
+    set error [expr {[mean_arrival $registers] - $target}]
+    set count [expr {int(round($error / double($::delay_step)))}]
+    if {$count < 0} {
+      add_delay $pin [expr {-$count}]
+      incr added [expr {-$count}]
+    } elseif {$count > 0} {
+      set chain [delay_chain $pin]
+      set taken [expr {min($count, [llength $chain])}]
+      foreach cell [lrange $chain 0 [expr {$taken - 1}]] {
+        remove_clock_buffer $cell
+        incr removed
+      }
+      # A leaf is moved only when well late, because its new net takes on its load.
+      set rest [expr {$error - $taken * $::delay_step}]
+      set least [expr {$kind eq "gate" ? $::delay_step / 2.0 : 1.5 * $::delay_step}]
+      if {$rest > $least} {
+        set arrival [clock_arrival $pin]
+        set goal [expr {$arrival - $rest}]
+        set tap [choose_tap $::taps($clock) $pin $goal [clock_arrival [tap_of $pin]] $::tap_reach]
+        # Only a net that brings the group within a delay step of the mean will do: in a
+        # trial without this bound a leaf 70 ps late was hung 196 ps early.
+        if {$tap ne "" && abs([branch_arrival $tap $pin] - $goal) <= $::delay_step} {
+          hang_pin $pin $tap
+          incr hung
+        }
+      }
+    }
+  }
+  return [list $added $removed $hung]
+}
