@@ -103,9 +103,27 @@ hooks work round it:
   are taken off
   ``core_clk``. The builder then balances the gates within the free registers' spread.
 - After the tree (``cts_pronghorn_ecc_post.tcl``), each SRAM pin is hung on a branch of its
-  own 75 ps before the mean register arrival, which meets the SRAM's 50 ps hold by the
+  own (a BUFx12f at the register-tree net it hangs from and a BUFx12f at the pin) 75 ps
+  before the mean register arrival, which meets the SRAM's 50 ps hold by the
   offset, and each lane pin early by the lane's 188 ps insertion delay. Early groups get
   delay buffers. The script ends with the shared ``post_cts.tcl``.
+
+- At global route (``grt_pronghorn_ecc_pre.tcl``, the top's ``PRE_GLOBAL_ROUTE_TCL``), the
+  top is routed globally once, and the groups and macro pins are set again in one pass
+  from the routed estimate: an early group gets delay buffers, a late one loses the delay
+  buffers that the tree step gave it, and a group still late (a gate by half a delay step,
+  a leaf by one and a half) is hung from an earlier net within 80 um if one brings it
+  within a delay step of the mean. The macro pins are balanced once more the same way.
+  The flow's own global route then routes the top afresh, and its repair sees the new
+  tree. The hook costs about two minutes, and the flow's route then takes its usual time.
+
+The tree step balances on placement estimates, which do not see where global route takes
+a clock net round the macros. In r15 the global-route estimate put four RS encoder gates,
+which the tree step had delayed as early, 40 to 47 ps late, and 17 leaves above the first
+lane 112 to 136 ps late, because their branch net ran round the SRAM row. The global-route
+estimate had kept each group's offset from the mean within a few ps of extraction in r13.
+Each macro branch starts with a BUFx12f at its tap: with a BUFx4 there, a branch of 69 um
+took 107 ps against the 59 ps estimated, and most SRAM pins came out late.
 
 The tree builder clusters the clock gates (``CTS_ARGS``) within 50 um, four at the most.
 Its default of 124 um left a slot gate of ``readers[0]`` 156 um from its leaf buffer, at

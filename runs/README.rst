@@ -188,3 +188,13 @@ figures.
      - 0
      - 22,742
      - 6,074
+   * - r15 trials a to c
+     - 06c8da1 with 992b772's clock files
+     - pronghorn_ecc
+     - global route on r15's placement (trials, four threads; r15_clock_trials.rst)
+     - +90.1 to +93.4 (estimate, no margin)
+     - 
+     - -5.2 to +10.0 (estimate, with the 10 ps margin)
+     - 0
+     - 
+     - 
