@@ -4,6 +4,14 @@ source [file join [file dirname [file normalize [info script]]] clock_branches.t
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LONG CLOCK WIRES
+# A tree net whose loads lie far from its driver comes out of global route several times
+# slower than its placement estimate (r15: 17 leaves 90 um from their branch buffer, 112
+# to 136 ps late at global route and up to 510 ps of slew at sign-off). Buffering every
+# clock wire longer than 60 um keeps each net short enough for the estimate to hold.
+repair_clock_nets -max_wire_length 60
+refresh
+
 # BALANCE
 foreach clock {core_clk ch_clk} {
   survey $clock

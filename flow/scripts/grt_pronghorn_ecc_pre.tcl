@@ -12,17 +12,25 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
+# A group later than the mean by more than late_bound raises the target, so that every
+# register lies within sign-off's port skew of the mean (47 ps): after the long clock wires
+# were buffered, 10 leaves still lay 48 to 55 ps late at global route on r16's placement,
+# one of them a host input's register.
+set late_bound 40.0                          ;# ps
 foreach clock {core_clk ch_clk} {
-  survey $clock
-  set target($clock) $::register_mean($clock)
+  set latest -1e9
+  foreach group [survey $clock] {
+    set latest [expr {max($latest, [mean_arrival [lindex $group 2]])}]
+  }
+  set target($clock) [expr {max($::register_mean($clock), $latest - $late_bound)}]
   lassign [rebalance_registers $clock $target($clock)] added removed hung
-  utl::info CTS 906 [format "%s at global route, mean %.1f ps: %d delay buffers added, %d removed, %d gates hung again." \
-    $clock $target($clock) $added $removed $hung]
+  utl::info CTS 906 [format "%s at global route, mean %.1f ps, target %.1f ps: %d delay buffers added, %d removed, %d gates hung again." \
+    $clock $::register_mean($clock) $target($clock) $added $removed $hung]
 }
 
 # MACRO CLOCK PINS
 # SRAMs early by the planned offset and lanes early by their insertion, against the
-# register mean before the groups were set, which the groups were set to.
+# target that the groups were set to.
 survey core_clk
 set macro_pins {}
 foreach pin [all_registers -clock_pins] {
