@@ -198,3 +198,43 @@ figures.
      - 0
      - 
      - 
+   * - r15
+     - 06c8da1 (3ec40ae from the ECO stage)
+     - row_lane
+     - GDS, SIGNOFF PASS (make signoff; r15_signoff.rst)
+     - +15.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 
+   * - r15
+     - 06c8da1 (3ec40ae from the ECO stage)
+     - pronghorn_ecc
+     - GDS after the ECO stage, SIGNOFF FAIL (one long clock net: 17 slew pins, hold and port skew at one register)
+     - +7.4
+     - 0
+     - -14.0
+     - 0
+     - 0
+     - 5,846
+   * - r16
+     - 992b772
+     - row_lane
+     - GDS, SIGNOFF PASS (make signoff)
+     - +8.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 
+   * - r16
+     - 992b772
+     - pronghorn_ecc
+     - stopped in detailed route; global route showed the same long clock net (r15_clock_trials.rst)
+     - +80.1 (estimate, no margin)
+     - 
+     - -43.7 (estimate, with the 10 ps margin)
+     - 0
+     - 
+     - 
