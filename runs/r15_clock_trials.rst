@@ -1,6 +1,8 @@
 r15 clock trials: the tree set again at global route
 =====================================================
 
+Trials a to c ran on r15's placement and d to f on r16's.
+
 Three trials on the placed top of r15 (``make signoff`` of 06c8da1), each run through ORFS
 ``do-cts`` and ``do-5_1_grt`` at four threads in a scratch build, with the flow files of the
 trial in place. Figures come from a script that reads the global-route database, estimates
@@ -92,3 +94,67 @@ balance at global route nor the move of their buffer cured them, because the cau
 route of their branch net round the SRAM row. That is what the next trials must take on.
 
 Commit 992b772 carries a and c with the bound on hung groups, and is the source of run r16.
+
+On r16's placement
+------------------
+
+Run r16 (992b772) was stopped in detailed route: at global route it showed the same long
+branch, with its leaves 98 to 123 ps late, 181.8 ps of skew and the host input's hold at
+-43.7 ps after repair. Three more trials ran on its placed top at eight threads, the
+flow's count, so that the last one shows what a clean run of its commit gives at global
+route.
+
+d. 992b772, with a late group hung from an earlier net behind delay buffers for what
+   that net brings too early. One leaf came out 101 ps early: the five BUFx2 ahead of its
+   new branch took 17 ps each at global route against the 27 ps assumed, and the branch
+   itself less than estimated. Not kept.
+e. 992b772, with ``repair_clock_nets -max_wire_length 60`` after the tree and before the
+   balance (18 buffers in 13 nets)::
+
+       [INFO CTS-0906] core_clk at global route, mean 441.6 ps: 28 delay buffers added, 6 removed, 0 gates hung again.
+
+f. e, with the balance target at global route raised to 40 ps below the latest group
+   (commit fc93ccd)::
+
+       [INFO CTS-0906] core_clk at global route, mean 441.6 ps, target 455.2 ps: 109 delay buffers added, 0 removed, 0 gates hung again.
+           final |       0 |     279 |            0 |    +0.1% |  10.013 |   0.000 | u_output_assembler/channels[1].u_fifo/entries[2].word[43]$_DFF_P_/SI
+
+.. list-table:: Global route, r16 placement
+   :header-rows: 1
+
+   * - Case
+     - core_clk skew (ps)
+     - SRAM pins inside 60 to 90 ps early
+     - Latest leaves (ps after the mean)
+     - Hold buffers
+     - Setup (ps)
+   * - r16
+     - 181.8
+     - 12 of 18 (71.5 to 105.3)
+     - 98.6 to 123.5
+     - 645, one miss at -43.7 ps
+     - +80.1
+   * - d
+     - 194.4
+     - 15 of 18 (70.1 to 98.3)
+     - 75.9 to 91.4
+     - 327
+     - +93.4
+   * - e
+     - 78.7
+     - 13 of 18 (61.5 to 103.4)
+     - 48.3 to 55.0
+     - 166
+     - +76.4
+   * - f
+     - 67.7
+     - 18 of 18 (68.1 to 88.4)
+     - 35.7 to 42.3
+     - 279
+     - +103.1
+
+Buffering the long clock wires is what cured the long branch: its leaves came from 98 to
+123 ps late to 48 to 55, and no hold miss was left at global route. Raising the target
+brought every register within 42.3 ps of the mean, under sign-off's port skew of 47 ps,
+and every SRAM pin into its window at global route. Run r17 is a clean ``make signoff`` of
+the commit of trial f.
