@@ -105,12 +105,19 @@ hooks work round it:
 - After the tree (``cts_pronghorn_ecc_post.tcl``), each SRAM pin is hung on a branch of its
   own (a BUFx12f at the register-tree net it hangs from and a BUFx12f at the pin) 75 ps
   before the mean register arrival, which meets the SRAM's 50 ps hold by the
-  offset, and each lane pin early by the lane's 188 ps insertion delay. Early groups get
-  delay buffers. The script ends with the shared ``post_cts.tcl``.
+  offset, and each lane pin early by the lane's 188 ps insertion delay. Before that, every
+  clock wire longer than 60 um is buffered (``repair_clock_nets -max_wire_length 60``):
+  the tree builder can leave a branch buffer far from its loads when a macro stands where
+  the branch should split, and such a net came out of global route several times slower
+  than its placement estimate (run r15, see below). Early groups get delay buffers. The
+  script ends with the shared ``post_cts.tcl``.
 
 - At global route (``grt_pronghorn_ecc_pre.tcl``, the top's ``PRE_GLOBAL_ROUTE_TCL``), the
   top is routed globally once, and the groups and macro pins are set again in one pass
-  from the routed estimate: an early group gets delay buffers, a late one loses the delay
+  from the routed estimate, against a target of the register mean or, if a group lies
+  more than 40 ps after the mean, 40 ps before that group, so that every register stays
+  within sign-off's port skew (47 ps) of the mean: an early group gets delay buffers, a
+  late one loses the delay
   buffers that the tree step gave it, and a group still late (a gate by half a delay step,
   a leaf by one and a half) is hung from an earlier net within 80 um if one brings it
   within a delay step of the mean. The macro pins are balanced once more the same way.
@@ -118,9 +125,14 @@ hooks work round it:
   tree. The hook costs about two minutes, and the flow's route then takes its usual time.
 
 The tree step balances on placement estimates, which do not see where global route takes
-a clock net round the macros. In r15 the global-route estimate put four RS encoder gates,
-which the tree step had delayed as early, 40 to 47 ps late, and 17 leaves above the first
-lane 112 to 136 ps late, because their branch net ran round the SRAM row. The global-route
+a clock net round the macros. In r13 the global-route estimate put four RS encoder gates,
+which the tree step had delayed as early, 40 to 47 ps late. In r15, 17 leaves above the
+first lane were 112 to 136 ps late, because their branch buffer stood 90 um away in the
+channel between two lanes and its net ran round the SRAM row; at sign-off 17 leaf pins
+were over the slew limit and one host input missed hold and port skew. With the long
+wires buffered and the target raised, a trial on r16's placement gave 67.7 ps of skew,
+every SRAM pin inside its window and no hold miss at global route
+(``runs/r15_clock_trials.rst``). The global-route
 estimate had kept each group's offset from the mean within a few ps of extraction in r13.
 Each macro branch starts with a BUFx12f at its tap: with a BUFx4 there, a branch of 69 um
 took 107 ps against the 59 ps estimated, and most SRAM pins came out late.
