@@ -95,6 +95,20 @@ The project's own checks (``scripts/signoff_all.sh``: 11 passed, 5 failed):
   the r11 fit), the top's slack correlation (38.1 ps: global route 66.1 ps optimistic on
   average, 141.1 ps at most, against the 103 ps margin).
 
+Hand-off views
+--------------
+
+``make handoff`` ran on this build after sign-off (four threads, about 20 minutes), and
+every view passed its check::
+
+    CHECK handoff_gds PASS 0
+    CHECK handoff_lef PASS 0
+    CHECK handoff_spef PASS
+    CHECK handoff_liberty_SS PASS 7.510
+    CHECK handoff_liberty_TT PASS 8.855
+    CHECK handoff_liberty_FF PASS 9.840
+    CHECK handoff_sdc PASS 0
+
 Next
 ----
 
