@@ -505,21 +505,27 @@ by 2.0 ps (see below).
 What is not signed off
 ----------------------
 
-The top gives SIGNOFF OPEN. Every open item stands in ``signoff/pending``:
+The figures in this section are from run r15 (``make signoff`` of 06c8da1, at 3ec40ae from
+the top's ECO stage). The lane gives SIGNOFF PASS. The top gives SIGNOFF FAIL, and all its
+misses come from one long clock net, whose 17 leaves lie up to 145 ps after the register
+mean:
 
-- Hold at FF misses by 0.015 ps on one SRAM input
-  (``u_output_assembler/redundancy[1].u_bank/u_sram/wd_in[24]``), in func and shift.
-  Setup is met at every corner (+7.7 ps at SS).
-- 22 pins exceed the 320 ps slew limit at SS (worst 395 ps at ``u_reset_control/_34_/B``),
-  17 at TT and 31 at FF.
-- Flat timing across the hierarchy misses hold at FF by 2.0 ps at
-  ``u_row_release/row_index[3]``.
-- The SRAM clock pins are 9.6 to 94.6 ps early against the planned 60 to 90 ps (3 of 18
-  inside), and the ``core_clk`` registers spread over 120.2 ps.
-- Global-route slack less its margin is up to 34.6 ps optimistic at the top against the
+- 17 leaf buffer pins of that net exceed the 320 ps slew limit (worst 472 ps at SS).
+- Hold at FF misses by 14.0 ps at one host input (``host_tdata[120]`` to
+  ``u_host_ingest/beat_data[120]``), in func and shift. Setup is met at every corner
+  (+7.4 ps at SS).
+- The register of that input lies 140.6 ps from the register mean against sign-off's port
+  skew of 47 ps.
+- Flat timing across the hierarchy misses hold at FF by 25.1 ps at the same register.
+- The SRAM clock pins are -27.0 to 108.3 ps early against the planned 60 to 90 ps (4 of
+  18 inside), and the ``core_clk`` registers spread over 174.8 ps.
+- Global-route slack less its margin is up to 38.1 ps optimistic at the top against the
   25 ps allowed.
-- The lane's global-route capacitance is 6.26% high in total and 28.0% high on M5.
-- Flat utilization is 50.5% against 48 +- 2%.
+- The lane's global-route capacitance is 22.32% high on M5, with the lane's fit of r11.
+
+Routing, DRC and LVS are clean at both levels, and ``make handoff`` wrote and checked
+every view of r15. The flow now buffers long clock wires after the tree; that change has
+not been through sign-off.
 
 Some checks were partial or could not be made:
 
