@@ -65,6 +65,15 @@ and was not repeated. Setup after extraction rose from +7.7 to +61.3 ps. Note
 that r13 built its tree on the stock M4 and M5 figures, because the fitted file did not
 reach ORFS in that run.
 
+Run r15 built the tree on the fitted figures and gave 174.8 ps of skew: one branch buffer
+stood 90 um from its 17 leaves, in the channel between two lanes, and global route took
+its net round the SRAM row, so its registers lay up to 145 ps after the mean and its leaf
+pins broke the slew limit. Since then every clock wire longer than 60 um is buffered after
+the tree, and the groups, SRAM pins and lane pins are set again at global route from the
+routed estimate (see the clock tree in the flow chapter). On r16's placement that gave
+67.7 ps of skew, all 18 SRAM pins 68.1 to 88.4 ps early and every register within 42.3 ps
+of the mean at global route (``runs/r15_clock_trials.rst``).
+
 Modes
 -----
 
