@@ -238,3 +238,33 @@ figures.
      - 0
      - 
      - 
+   * - r15 trials d to f
+     - 992b772 to fc93ccd
+     - pronghorn_ecc
+     - global route on r16's placement (trials, eight threads; r15_clock_trials.rst)
+     - +76.4 to +103.1 (estimate, no margin)
+     - 
+     - +10.0 (estimate, with the 10 ps margin)
+     - 0
+     - 
+     - 
+   * - r17
+     - fc93ccd
+     - row_lane
+     - GDS, SIGNOFF PASS (make signoff; the same lane as r16)
+     - +8.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 
+   * - r17
+     - fc93ccd
+     - pronghorn_ecc
+     - stopped after the ECO stage, which broke setup (r17_signoff.rst)
+     - +103.1 at global route; -95.0 after the ECO stage (its extraction)
+     - 
+     - +4.7 after the ECO stage (its extraction)
+     - 0
+     - 0
+     - 

@@ -4,8 +4,8 @@ r17: make signoff of fc93ccd (stopped in the top's ECO stage)
 ``make -j2 signoff`` from a clean clone of fc93ccd at eight threads a level, in a build
 folder under /var/cache. After the top's global route the clone was brought to 35ef377,
 which changed only run records and ``signoff/pending``; no stage reads them. The run was
-stopped before the top's sign-off, because it could not end inside the session, so it
-decided no sign-off figure of the top.
+stopped after the top's ECO stage, whose result it shows below, so it gives no sign-off
+figure of the top.
 
 The lane is the same as r16's, since its inputs did not change, and it gave the same
 figures: SIGNOFF PASS, setup +8.9 ps at SS, hold +11.0 ps at FF, 1.406 mW.
@@ -36,3 +36,35 @@ The router ended with 0 violations. The ECO stage's own extraction then read::
 Setup fell from +103.1 ps at global route to +11.9 ps once extracted, the same kind of
 optimism that the slack correlation of r15 found in the data paths (global route 69.0 ps
 optimistic on the data part on average, of which 53.7 ps on the nets).
+
+After the stage had routed its changes again, its second extraction read::
+
+    [INFO FLW-0921] ECO: setup -95.0 ps, hold 4.7 ps, 12 slew and 3 capacitance violations.
+
+The ECO made setup 107 ps worse. ``repair_design`` in the stage ran with no parasitics,
+as OpenROAD warned::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0034] Found 7 slew violations.
+    [INFO RSZ-0039] Resized 1 instances.
+    [INFO RSZ-0038] Inserted 4 buffers in 6 nets.
+
+and among the buffers it put an HB1xp67 on a 30.7 fF net of a reader, which then took
+191.9 ps with 425 ps of slew and made the worst path (timed on the stage's output SPEF)::
+
+     1    4.41   18.46   36.37  982.73 v u_output_assembler/readers[1].u_reader/place4675/Y (BUFx5_ASAP7_75t_L)
+     1   30.66  425.06  191.88 1174.61 v u_output_assembler/readers[1].u_reader/wire8623/Y (HB1xp67_ASAP7_75t_L)
+     1    5.66  178.77  125.13 1299.74 ^ u_output_assembler/readers[1].u_reader/_6325_/Y (OAI21x1_ASAP7_75t_SL)
+                                                     -94.98   slack (VIOLATED)
+
+``wire8623`` is not in the routed database before the stage. The same warning stood in
+r15's ECO stage, where ``repair_design`` inserted 2 buffers and did no harm. The ECO stage
+must give ``repair_design`` the extracted parasitics, or leave slew to the earlier stages,
+and keep the HB cells out of its buffering. The stage has not been changed yet.
+
+Not checked
+-----------
+
+The top's final report, GDS, sign-off and the project's own checks were not run. The lane's
+own checks were not run on this build either; its layer RC on r16's identical lane missed
+on M5 (-14.14% on 61 nets, +3.30% in total) with the r15 fit.
