@@ -168,6 +168,13 @@ is copied, as in the stock flow. The top runs ``flow/scripts/eco_pronghorn_ecc.t
    the fixed placement, which takes about as long as the first detailed route.
 5. Fill, supply connection, a second extraction and the same violation report follow.
 
+Known defect: ``repair_design`` in step 3 runs without parasitics (OpenROAD warns
+``EST-0027 no estimated parasitics. Using wire load models.``), because the SPEF read in
+step 1 is not a source that the resizer uses. In r15 it inserted 2 buffers and did no
+harm; in r17 it inserted an HB1xp67 on a 30.7 fF net and left setup at -95 ps. Until the
+step is given the extracted parasitics, its results stand only where the stage's second
+extraction shows no new setup miss.
+
 The installed router cannot route only the changed nets. It routes every net that has a
 guide, beside the wires already there: the first trial (run r10) kept every guide, and the
 router rebuilt all tracks beside the old wires (696,702 violations). A second trial on r11
