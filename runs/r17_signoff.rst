@@ -68,3 +68,22 @@ Not checked
 The top's final report, GDS, sign-off and the project's own checks were not run. The lane's
 own checks were not run on this build either; its layer RC on r16's identical lane missed
 on M5 (-14.14% on 61 nets, +3.30% in total) with the r15 fit.
+
+A first look at the fix
+-----------------------
+
+On r17's routed database with the stage's extracted SPEF read into both corners, one
+scratch session ran the stage's opening steps and then ``estimate_parasitics
+-global_routing`` before ``repair_design`` (eight threads, guides from the database)::
+
+    TEST setup 11.863732266247094 hold -12.407575017032816 slews 3
+    TEST after estimate: setup 103.09853012542484 slews 0
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    TEST new wire8622 BUFx6f_ASAP7_75t_L
+
+With the global-route estimate in place the repair chose a BUFx6f, but that estimate
+replaces the extracted parasitics, so it saw none of the three extracted slew misses and
+read setup 91 ps better than extraction. Neither way is right as it stands: the stage
+needs repair on the extracted parasitics with an estimate for the nets it creates. This
+was not tried further.
