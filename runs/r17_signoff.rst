@@ -3,9 +3,10 @@ r17: make signoff of fc93ccd (stopped in the top's ECO stage)
 
 ``make -j2 signoff`` from a clean clone of fc93ccd at eight threads a level, in a build
 folder under /var/cache. After the top's global route the clone was brought to 35ef377,
-which changed only run records and ``signoff/pending``; no stage reads them. The run was
-stopped after the top's ECO stage, whose result it shows below, so it gives no sign-off
-figure of the top.
+which changed only run records and ``signoff/pending``; no stage reads them. The ECO stage
+broke setup (below). The run went on to the top's final database and sign-off, which was
+stopped before its end, so r17 gives no sign-off verdict for the top. The clock report ran
+by hand on the netlist and SS SPEF that sign-off had written.
 
 The lane is the same as r16's, since its inputs did not change, and it gave the same
 figures: SIGNOFF PASS, setup +8.9 ps at SS, hold +11.0 ps at FF, 1.406 mW.
@@ -22,6 +23,27 @@ The top's tree and global route equal those of trial f on r16's placement
 At global route, core_clk had 67.7 ps of skew, every SRAM pin lay 68.1 to 88.4 ps early,
 every register within 42.3 ps of the mean, repair left no hold miss (279 hold buffers),
 and setup was +103.1 ps by the global-route estimate.
+
+Clock tree after routing
+------------------------
+
+``scripts/clock_report.tcl`` on sign-off's netlist and SS extraction of the top, with the
+ECO stage's changes in it::
+
+    core_clk, period 943.000000 ps
+      all registers            6488     390.9    413.9    454.6     63.7
+      port registers            135     406.0    431.3    453.1     47.2
+      port registers lie within 39.2 ps of the mean of all registers
+    block clock pin lanes[0].u_lane/core_clk: 229.7 ps, -184.2 ps after the core_clk register mean
+    block clock pin lanes[1].u_lane/core_clk: 205.9 ps, -208.0 ps after the core_clk register mean
+    block clock pin lanes[2].u_lane/core_clk: 258.1 ps, -155.8 ps after the core_clk register mean
+    SRAM clock pin u_page_control/pages[1].banks[0].u_bank/u_sram/clk   311.4 ps, 102.5 ps early, outside the window
+    CHECK clock_report FAIL 67.1..102.5 60..90
+
+Against r15, skew at the registers fell from 174.8 to 63.7 ps, the port registers from
+140.6 to 39.2 ps off the mean (sign-off allows 47), and the SRAM pins inside their window
+rose from 4 to 17 of 18 (67.1 to 102.5 ps early). The lane pins spread over 52 ps around
+their planned 188 ps.
 
 Top after detailed route
 ------------------------
@@ -65,7 +87,8 @@ and keep the HB cells out of its buffering. The stage has not been changed yet.
 Not checked
 -----------
 
-The top's final report, GDS, sign-off and the project's own checks were not run. The lane's
+The top's sign-off and the project's own checks other than the clock report did not
+finish. The lane's
 own checks were not run on this build either; its layer RC on r16's identical lane missed
 on M5 (-14.14% on 61 nets, +3.30% in total) with the r15 fit.
 
