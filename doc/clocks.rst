@@ -72,7 +72,10 @@ pins broke the slew limit. Since then every clock wire longer than 60 um is buff
 the tree, and the groups, SRAM pins and lane pins are set again at global route from the
 routed estimate (see the clock tree in the flow chapter). On r16's placement that gave
 67.7 ps of skew, all 18 SRAM pins 68.1 to 88.4 ps early and every register within 42.3 ps
-of the mean at global route (``runs/r15_clock_trials.rst``).
+of the mean at global route (``runs/r15_clock_trials.rst``). Run r17 built the same tree
+from a clean checkout, and its clock report on sign-off's extraction gave 63.7 ps of skew,
+the port registers within 39.2 ps of the mean, 17 of the 18 SRAM pins 67.1 to 89.1 ps
+early and one 102.5 ps early, and the lane pins 155.8 to 208.0 ps early.
 
 Modes
 -----
