@@ -261,10 +261,10 @@ figures.
    * - r17
      - fc93ccd
      - pronghorn_ecc
-     - stopped after the ECO stage, which broke setup (r17_signoff.rst)
-     - +103.1 at global route; -95.0 after the ECO stage (its extraction)
+     - GDS after the ECO stage, SIGNOFF FAIL (setup, slew and capacitance at the ECO's buffers; r17_signoff.rst)
+     - -95.0
      - 
-     - +4.7 after the ECO stage (its extraction)
+     - +10.4
      - 0
      - 0
-     - 
+     - 5,770

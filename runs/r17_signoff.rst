@@ -4,9 +4,18 @@ r17: make signoff of fc93ccd (stopped in the top's ECO stage)
 ``make -j2 signoff`` from a clean clone of fc93ccd at eight threads a level, in a build
 folder under /var/cache. After the top's global route the clone was brought to 35ef377,
 which changed only run records and ``signoff/pending``; no stage reads them. The ECO stage
-broke setup (below). The run went on to the top's final database and sign-off, which was
-stopped before its end, so r17 gives no sign-off verdict for the top. The clock report ran
-by hand on the netlist and SS SPEF that sign-off had written.
+broke setup (below). The run went on to the top's final database and sign-off::
+
+    SIGNOFF FAIL pronghorn_ecc (not signed off): 27 passed; failed: slack, electrical
+    fail setup/func/SS: -0.094978 ns (at least 0), u_output_assembler/readers[1].u_reader/stage_slot[4]$_DFF_P_/QN to u_output_assembler/readers[1].u_reader/slots[1].word[15]$_DFF_P_/D; 16 of 15213 endpoints miss
+    fail slew/func/SS: 12 pins over; worst u_output_assembler/readers[1].u_reader/_6325_/A2 0.5858 ns (at most 0.32), u_output_assembler/readers[1].u_reader/wire8623/Y 0.5776 ns (at most 0.32)
+    fail capacitance/func/SS: 3 pins over; worst u_output_assembler/readers[1].u_reader/wire8623/Y 30.66 fF (at most 23.04), wire8624/Y 28.24 fF (at most 23.04)
+
+Both misses lie on the buffers that the ECO stage inserted. Everything else passed:
+hold at every corner (+10.4 ps at FF), the clocks check with its port skew (44.8 ps against
+47), routing (0 violations), DRC (0 markers judged) and LVS, power 129.9 mW and IR drop
+1.335%. The clock report ran by hand on the netlist and SS SPEF that sign-off had
+written.
 
 The lane is the same as r16's, since its inputs did not change, and it gave the same
 figures: SIGNOFF PASS, setup +8.9 ps at SS, hold +11.0 ps at FF, 1.406 mW.
