@@ -93,13 +93,19 @@ r15's ECO stage, where ``repair_design`` inserted 2 buffers and did no harm. The
 must give ``repair_design`` the extracted parasitics, or leave slew to the earlier stages,
 and keep the HB cells out of its buffering. The stage has not been changed yet.
 
-Not checked
------------
+Own checks
+----------
 
-The top's sign-off and the project's own checks other than the clock report did not
-finish. The lane's
-own checks were not run on this build either; its layer RC on r16's identical lane missed
-on M5 (-14.14% on 61 nets, +3.30% in total) with the r15 fit.
+``scripts/signoff_all.sh`` ended with 11 passed and 5 failed:
+
+- passed: xprop_reset, scan_flush, Vt mix (15.7% SLVT), floorplan (placed 48.0%; routed
+  49.9% reported), flat timing at TT (+19.5 ps) and FF (+7.4 ps, so the flat hold at FF
+  now passes), the top's layer RC (2.08%), the lane's slack correlation (16.3 ps), IR share
+  (1.491% of 3%).
+- failed: the top's sign-off (above), flat timing at SS (-95.0 ps, the ECO's buffers),
+  the clock report (one SRAM pin 102.5 ps early), the lane's layer RC (M5 -14.14% on 61
+  nets with the r15 fit, +3.30% in total), the top's slack correlation (122.0 ps, with the
+  ECO's -95 ps at sign-off against global route's estimate).
 
 A first look at the fix
 -----------------------
