@@ -152,28 +152,38 @@ Makefile (``eco_scripts_LEVEL``) runs the first on that database, keyed on the s
 content, and its ``5_4_eco.odb`` stands as ``5_route.odb``. Otherwise the routed database
 is copied, as in the stock flow. The top runs ``flow/scripts/eco_pronghorn_ecc.tcl``:
 
-1. The routed top is extracted with OpenRCX, and the SPEF is read into both corners.
+1. The routed top is extracted with OpenRCX. The placement estimate is made first, and the
+   SPEF is then read into both corners, so that every extracted net keeps its extraction
+   while the nets that the stage creates or changes get the placement estimate. The stage
+   bars the kit's don't-use cells itself, as each ORFS stage does.
 2. With hold slack of 12 ps or more and no slew or capacitance violation, the database
    passes through unchanged.
-3. Otherwise ``repair_design`` (10% margin) and ``repair_timing -hold`` (12 ps margin) run on
-   the extracted parasitics. Of the 12 ps, about 2 ps is the difference between this
-   extraction and sign-off's (r13 reached +1.03 ps at sign-off after a target of 3 ps), and
-   6.7 ps is the flat check's reading of the host inputs: their budgets count from the mean
-   clock arrival, which in the flat design takes in the lanes' registers and lies 6.65 ps
-   earlier at FF (r13, u_host_ingest/beat_data[36]: +3.41 ps with the lane views, -3.24 ps
-   flat). Every cell that was there before and keeps its master is
-   locked during detailed placement, so only new and resized cells move.
+3. Otherwise ``repair_design`` (10% margin) runs, and each net still over the slew or
+   capacitance limit gets a BUFx6f half-way between its driver and the centre of its loads,
+   up to three rounds. ``repair_design`` judges a wire from its Steiner tree at the
+   estimated layer RC, so a net that the router laid on the resistive lower layers can miss
+   the limit once extracted and still look sound to it: in r17, test_mode's 73 um net from
+   a BUFx16f read 352 ps at two loads. ``repair_timing -hold`` (12 ps margin) follows. Of
+   the 12 ps, about 2 ps is the difference between this extraction and sign-off's (r13
+   reached +1.03 ps at sign-off after a target of 3 ps), and 6.7 ps is the flat check's
+   reading of the host inputs: their budgets count from the mean clock arrival, which in
+   the flat design takes in the lanes' registers and lies 6.65 ps earlier at FF (r13,
+   u_host_ingest/beat_data[36]: +3.41 ps with the lane views, -3.24 ps flat). Every cell
+   that was there before and keeps its master is locked during detailed placement, so only
+   new and resized cells move.
 4. The incremental global route gives the nets on changed cells new guides. Every wire is
    then destroyed, and the detailed router routes the whole top again from the guides at
    the fixed placement, which takes about as long as the first detailed route.
 5. Fill, supply connection, a second extraction and the same violation report follow.
 
-Known defect: ``repair_design`` in step 3 runs without parasitics (OpenROAD warns
-``EST-0027 no estimated parasitics. Using wire load models.``), because the SPEF read in
-step 1 is not a source that the resizer uses. In r15 it inserted 2 buffers and did no
-harm; in r17 it inserted an HB1xp67 on a 30.7 fF net and left setup at -95 ps. Until the
-step is given the extracted parasitics, its results stand only where the stage's second
-extraction shows no new setup miss.
+Until r17 the stage neither barred the don't-use cells nor estimated new nets, and OpenROAD
+warned ``EST-0027 no estimated parasitics. Using wire load models.``. With the weak HB1xp67
+free, the resizer took it as its smallest buffer, which also shortened its default limit on
+wire length, and it split a 30.7 fF reader net with one (191.9 ps, setup -95 ps at
+sign-off). On r17's routed database the stage's edits as they now stand chose BUFx12f and
+BUFx16f for the same four long wires, put one repeater on test_mode, and left 0 slew and 0
+capacitance misses, hold at +12.0 ps and setup at +11.9 ps by the stage's own timing, before
+routing (scratch session, eight threads).
 
 The installed router cannot route only the changed nets. It routes every net that has a
 guide, beside the wires already there: the first trial (run r10) kept every guide, and the
