@@ -268,3 +268,33 @@ figures.
      - 0
      - 0
      - 5,770
+   * - r18
+     - 1e199b6
+     - both
+     - GDS after the mended ECO stage, SIGNOFF PASS at both levels; build lost with its machine, repeated as r19
+     - +2.3 (top), +8.9 (lane)
+     - 0
+     - +10.7 (top), +11.0 (lane)
+     - 0
+     - 0
+     - 5,765.7 (top)
+   * - r19
+     - ba7fd8b (flow inputs of 1e199b6)
+     - row_lane
+     - GDS, SIGNOFF PASS; --release PASS (r19_release.rst)
+     - +8.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 
+   * - r19
+     - ba7fd8b (flow inputs of 1e199b6)
+     - pronghorn_ecc
+     - GDS after the ECO stage, SIGNOFF PASS; release 1.0 (r19_release.rst)
+     - +2.3
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 5,765.7
