@@ -7,17 +7,20 @@ hardened ``row_lane``, and it has one supply and two asynchronous clocks. ``make
 collects its GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and SDC in
 ``build/handoff/``. These notes give what a chip integrator cannot read from those views.
 
-Every figure below is from run r11, ``make signoff`` of commit 03b1c37, unless another run
-is named. The figures will be refreshed after the final run. Figures that rest on the
-SRAM's typical-only view (its timing, power and IR drop) are marked as estimates.
+Every figure below is from run r19, ``make signoff`` of commit ba7fd8b (the flow inputs of
+1e199b6), or from run r18 of 1e199b6, whose sign-off figures r19 repeated at both levels,
+where r18 is named.
+Figures that rest on the SRAM's typical-only view (its timing, power and IR drop)
+are marked as estimates.
 
 Views
 -----
 
 - ``make handoff`` writes every view from the results that ``make signoff`` leaves and
   checks each one after writing it (see the hand-off views in the flow chapter). It was
-  run on a copy of the r11 build. The pin and supply positions below are read from r11's
-  ``6_final.def``.
+  run on the r19 build: the GDS, LEF and SPEF read back, and the Liberty at SS, TT and FF
+  timed the top's boundary against the flat figures. The pin and supply positions below
+  are read from r18's ``6_final.def``.
 - The GDS contains the layout of the three lanes. The fakeram_256x64 cells in it are
   empty, because the kit has only an abstract of the SRAM, so the chip must place the SRAM
   layout of its own library under those 18 instances.
@@ -44,7 +47,7 @@ segments lie in that margin.
 
 - The LEF obstructs M1 to M9 over the outline, because the block routes signals on M2 to
   M7 and carries its power mesh on M8 and M9. No chip wire can cross the block.
-- The obstruction ends at y = 176.171 um, 0.68 um short of the north edge, which is how
+- The obstruction ends at y = 176.003 um, 0.85 um short of the north edge, which is how
   ``write_abstract_lef`` bounds the occupied area. The chip should treat the whole
   outline as blocked.
 - The block needs no halo of its own, since its rows start inside the margins above. We
@@ -65,7 +68,7 @@ edges and on M5 for the south edge. The north edge has no pins. The smallest pit
      - Edge
      - Layer
      - Count
-     - Position in r11 (um)
+     - Position in r18 (um)
    * - ``host_tdata[127:0]``
      - west
      - M4
@@ -146,11 +149,11 @@ vertical M9 straps, 1.6 um wide at a 21.6 um pitch, each running from y = 5.391 
 The specification's static IR drop limit of 3% is shared between the levels of the
 block, since their drops add, and sign-off measures each level with ideal supplies at its
 own pins. None of the 3% is set aside for the chip grid. The drop of the chip grid up to
-the M9 pins adds to the block's and must come out of the chip's own budget. In r11 the
-block used 1.379%, so 1.621% (11.3 mV) of the 3% was unused at the worst cell. That
+the M9 pins adds to the block's and must come out of the chip's own budget. In r19 the
+block used 1.490%, so 1.510% (10.6 mV) of the 3% was unused at the worst cell. That
 headroom is an estimate, because the SRAM power rests on its typical view and the
-specification's 3 mW an SRAM, and it will change with the final run. The worst drop lies
-on VSS near page 1 bank 5 in the south SRAM row, at (155.5, 17.8) um.
+specification's 3 mW an SRAM. The worst drop lies on VDD near page 0 bank 1 in the north
+SRAM row, at (58.6, 153.6) um.
 
 .. list-table::
    :header-rows: 1
@@ -158,25 +161,25 @@ on VSS near page 1 bank 5 in the south SRAM row, at (155.5, 17.8) um.
 
    * - Part
      - Share of the 3%
-     - r11, static, TT (estimate)
+     - r19, static, TT (estimate)
    * - Inside each row lane
      - 0.75% (5.25 mV)
-     - 0.174% (1.22 mV)
+     - 0.156% (1.09 mV)
    * - Top level of the block
      - 2.25% (15.75 mV)
-     - 1.205% (8.44 mV, VSS), VDD 1.109% (7.76 mV)
+     - 1.335% (9.34 mV, VDD), VSS 1.271% (8.90 mV)
    * - Block in all
      - 3% (21.0 mV)
-     - 1.379% (9.65 mV), ``scripts/ir_share.py``
+     - 1.490% (10.43 mV), ``scripts/ir_share.py``
    * - Chip grid up to the M9 pins
      - none
-     - 1.621% (11.3 mV) left unused
+     - 1.510% (10.6 mV) left unused
 
 Power
 -----
 
 Sign-off takes the power at the typical corner in func mode over the testbench's sustained
-workload (8,659 ns at both functional clock periods, 1,121 nJ). The activity comes from a
+workload (8,659 ns at both functional clock periods, 1,124 nJ). The activity comes from a
 zero-delay simulation, so glitch power is left out. The SRAM power is taken from its
 typical Liberty and from the specification's 3 mW an SRAM at full rate, so every figure
 here is an estimate.
@@ -186,19 +189,19 @@ here is an estimate.
    :widths: 60 40
 
    * - Part
-     - r11 (mW)
+     - r19 (mW)
    * - Whole block
-     - 129.5
-   * - Standard cells at the top (clock 6.7, registers 5.2, logic 5.0)
-     - 16.9
+     - 129.9
+   * - Standard cells at the top (clock 7.1, registers 5.2, logic 5.1)
+     - 17.4
    * - Macros, the 18 SRAMs and the three lanes
-     - 112.6
+     - 112.5
    * - The three lanes within that, from the lane's own sign-off
-     - 4.3 (1.42 each)
+     - 4.2 (1.41 each)
    * - Leakage within the figures above
      - 2.5
 
-At 0.70 V the whole block draws about 185 mA on average.
+At 0.70 V the whole block draws about 186 mA on average.
 
 Port timing
 -----------
@@ -207,7 +210,7 @@ The port functions are in the interface chapter. The SDC gives each interface a 
 outside the block, counted from the mean clock arrival at the block's own registers, and
 the chip's timing must leave the rest of the cycle to the block. Minimum delays are 0, so
 the chip must not change an input before the mean register arrival. Every input is timed
-as driven by a BUFx4_ASAP7_75t_R. The last column is the block's own slack in r11 against
+as driven by a BUFx4_ASAP7_75t_R. The last column is the block's own slack in r18 against
 these budgets, setup at SS and hold at FF, in func mode.
 
 .. list-table::
@@ -219,31 +222,31 @@ these budgets, setup at SS and hold at FF, in func mode.
      - Clock
      - Budget outside
      - Load
-     - r11 slack, setup / hold (ps)
+     - r18 slack, setup / hold (ps)
    * - ``host_tdata``, ``host_tuser``, ``host_tlast``, ``host_tvalid``
      - in
      - ``core_clk``
      - 425 ps
      -
-     - +107.5 / +9.8
+     - +94.3 / +17.9
    * - ``host_tready``, ``host_restart``, ``host_error``, ``host_encoding``
      - out
      - ``core_clk``
      - 425 ps
      - 4 fF
-     - +220.2 / +118.5
+     - +159.7 / +132.8
    * - ``ch0_tready``, ``ch1_tready``
      - in
      - ``ch_clk``
      - 1,110 ps
      -
-     - +714.2 / +10.4
+     - +683.4 / +18.3
    * - ``chN_tdata``, ``chN_tuser``, ``chN_tlast``, ``chN_tvalid``
      - out
      - ``ch_clk``
      - 1,110 ps
      - 10 fF
-     - +862.6 / +47.3
+     - +876.5 / +46.7
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - both
      - ``core_clk``
@@ -267,7 +270,7 @@ these budgets, setup at SS and hold at FF, in func mode.
      - none
      - 943 ps to the synchronizers, no hold
      -
-     - +701.8 (setup)
+     - +719.9 (setup)
 
 In shift mode both clocks run at 10 ns and every port gets 40% (4 ns). Because the
 budgets count from the block's mean register arrival (clock table below), any skew
@@ -298,8 +301,8 @@ Clocks
 
 The uncertainty is all that the block allows for jitter of the clock arriving at its pin.
 Both clocks are timed with a 50% duty cycle, and the smallest pulse-width slack is
-+365 ps at SS. Inputs and outputs use the rising edge only. The clock pins are timed as
-driven by a BUFx4_ASAP7_75t_R, and the worst clock-pin slew inside is 52.9 ps at TT.
++378 ps at SS. Inputs and outputs use the rising edge only. The clock pins are timed as
+driven by a BUFx4_ASAP7_75t_R, and the worst clock-pin slew inside is 52.0 ps at TT.
 
 .. list-table::
    :header-rows: 1
@@ -310,12 +313,12 @@ driven by a BUFx4_ASAP7_75t_R, and the worst clock-pin slew inside is 52.9 ps at
      - Port registers from that mean, SS (ps)
      - Sign-off limit (ps)
    * - ``core_clk``
-     - 396.3 / 313.9 / 268.0
-     - within 28.2
+     - 414.2 / 321.8 / 270.9
+     - within 38.7
      - 47.2
    * - ``ch_clk``
-     - 177.5 / 130.3 / 104.5
-     - within 8.5
+     - 176.9 / 129.9 / 104.3
+     - within 8.1
      - 111.1
 
 The two clocks are asynchronous and have no fixed phase or frequency relation. The only
@@ -330,7 +333,7 @@ path between them would remove these bounds in flat timing, and must not be adde
 
    * - Crossing
      - Direction
-     - Endpoints in r11
+     - Endpoints in r18
    * - ``core_rst_n``, ``ch_rst_n`` into their synchronizers
      - pin to both domains
      - 4
@@ -397,9 +400,8 @@ otherwise, and must drop a partly received codeword. The next word with ``chN_tu
 starts a new codeword.
 
 The testbench's ``reset_core``, ``reset_channel`` and ``reset_phases`` runs passed on the
-RTL and, in zero-delay gate simulation, on the synthesized and final netlists. The
-four-state check found no unknown control output after reset on the RTL or the final
-netlists.
+RTL and, in zero-delay gate simulation, on the synthesized and final netlists. In r19 the
+four-state check found no unknown control output after reset on the final netlists.
 
 Scan
 ----
@@ -459,7 +461,7 @@ an inverted output, so a chain with an odd number of flops is inverted end to en
      - true
      - channel-side flops
 
-The lengths are those of r11's ``scan_chains.txt``, 8,961 flops in all. The stitch
+The lengths are those of r18's ``scan_chains.txt``, 8,961 flops in all. The stitch
 recomputes them from placement in every run.
 
 Shift needs ``scan_en`` = 1, ``test_mode`` = 1, ``core_rst_n`` = 1 and ``ch_rst_n`` = 1,
@@ -467,8 +469,9 @@ with both clocks at 10 ns or slower. The longest chain then loads in 14.74 us. W
 ``test_mode`` = 1 the reset inputs reach the flops without synchronization and every
 clock gate is open. The port flops are on the chains and their enables are forced open,
 so the host and channel outputs toggle during shift, and the chip must ignore them in
-test. The scan flush (``scripts/scan_flush.py``) shifted all eight chains of the final
-netlists. No capture mode is constrained, and no test patterns or fault coverage exist.
+test. In r19 the scan flush (``scripts/scan_flush.py``) shifted all eight chains of the
+final netlists. No capture mode is constrained, and no test patterns or fault coverage
+exist.
 
 Row lanes
 ---------
@@ -497,43 +500,49 @@ block. They need nothing from the chip beyond the views above.
      - MY
      - 3
 
-The lane gave SIGNOFF PASS on its own (setup +3.5 ps at SS, hold +12.7 ps at FF,
-1.42 mW, IR drop 0.174%). The top is signed off with the lane's abstract Liberty views in
-place of its netlist. Flat timing with the lanes' own netlists and SPEF misses hold at FF
-by 2.0 ps (see below).
+The lane gave SIGNOFF PASS on its own (setup +8.9 ps at SS, hold +11.0 ps at FF,
+1.41 mW, IR drop 0.156%). The top is signed off with the lane's abstract Liberty views in
+place of its netlist. In r19, flat timing with the lanes' own netlists and SPEF met hold
+at FF by 10.7 ps.
 
 What is not signed off
 ----------------------
 
-The figures in this section are from run r15 (``make signoff`` of 06c8da1, at 3ec40ae from
-the top's ECO stage). The lane gives SIGNOFF PASS. The top gives SIGNOFF FAIL, and all its
-misses come from one long clock net, whose 17 leaves lie up to 145 ps after the register
-mean:
+Both levels give SIGNOFF PASS in r19: every limit that sign-off measures is met (worst
+setup +2.3 ps at SS, worst hold +10.7 ps at FF, no pin over its slew or capacitance limit,
+routing, DRC and LVS clean, port registers of both clocks within sign-off's port skew).
+Flat timing through the lanes' own netlists and SPEF passes at every corner (SS setup
++2.3 ps, TT +17.9 ps, FF hold +10.7 ps in func and +11.3 ps in shift), the scan flush
+shifted all eight chains of the final netlists, and the four-state check found no unknown
+control output after reset.
 
-- 17 leaf buffer pins of that net exceed the 320 ps slew limit (worst 472 ps at SS).
-- Hold at FF misses by 14.0 ps at one host input (``host_tdata[120]`` to
-  ``u_host_ingest/beat_data[120]``), in func and shift. Setup is met at every corner
-  (+7.4 ps at SS).
-- The register of that input lies 140.6 ps from the register mean against sign-off's port
-  skew of 47 ps.
-- Flat timing across the hierarchy misses hold at FF by 25.1 ps at the same register.
-- The SRAM clock pins are -27.0 to 108.3 ps early against the planned 60 to 90 ps (4 of
-  18 inside), and the ``core_clk`` registers spread over 174.8 ps.
-- Global-route slack less its margin is up to 38.1 ps optimistic at the top against the
-  25 ps allowed.
-- The lane's global-route capacitance is 22.32% high on M5, with the lane's fit of r11.
+Two of the project's own checks fail, and the block is therefore not signed off in full:
 
-Routing, DRC and LVS are clean at both levels, and ``make handoff`` wrote and checked
-every view of r15. The flow now buffers long clock wires after the tree; that change has
-not been through sign-off.
+- One SRAM clock pin, ``u_page_control/pages[1].banks[0]``, is clocked 102.6 ps before the
+  register mean, against the planned 60 to 90 ps; the other 17 lie from 67.4 ps. Timing
+  through that SRAM is met at every corner with it. core_clk skew at the registers is
+  61.8 ps against about 40 ps planned.
+- The lane's global-route capacitance on M5 is 14.14% below its OpenRCX extraction (61
+  nets), against 10% per layer. This is a correlation figure of the flow, not of the
+  delivered views, which carry the extraction.
 
 Some checks were partial or could not be made:
 
 - Timing of paths through the SRAMs rests on the typical-only view with a 10% derate, so
   it is an estimate. So are power and IR drop.
+- One set of RC rules serves the slow and the fast corner, so the wire capacitance is
+  87.88 pF at both.
 - Antenna rules were not checked, because the kit has none.
-- DRC ran on 105 of the die's 522 windows, with the SRAMs as their LEF pins. 58,177
-  markers in 17 rules that stock ASAP7 blocks also break were not judged.
+- DRC of the top ran on 105 of the die's 522 windows, with the SRAMs as their LEF pins.
+  The 57,751 markers at the top (18 rules) and 6,795 in the lane (11 rules) lie in rules
+  that stock ASAP7 blocks also break, and were not judged.
 - ASAP7 has no LVS deck. The metal and vias were traced to the cell pins without device
   extraction, and the lanes only to their pins.
+- Equivalence was proved only with ``scan_en`` = 0 and ``test_mode`` = 0, and the scan
+  outputs were not compared. Against the RTL, 36 of 22,240 compare points at the top and
+  139 of 2,366 in the lane rest on 64 random runs of 20,000 cycles instead of a proof.
+- The crossing check covers structure only, and shift mode was not searched. Gray coding,
+  pulse widths and data stability are left to the testbench.
+- Neither Liberty nor the SDC limits fanout, and nets with a non-default rule were held to
+  the LEF's spacing.
 - Gate-level simulation ran without delays, and scan capture was not timed.
