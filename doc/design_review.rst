@@ -152,23 +152,25 @@ A second review of the plan raised R12 to R15.
      - The top's sign-off drop run, with each lane's power (1.42 mW) read back from the
        lane's own report: 1.205% at the top against its 2.25% (run r11).
 
-On the latest complete run, r15 (``make signoff`` of 06c8da1, at 3ec40ae from the top's ECO
-stage), the cases were covered as follows:
+On the latest complete run, r19 (``make signoff`` of ba7fd8b), the cases were covered as
+follows:
 
-- R1, R2, R6, R8, R10, R12 and R13: the top's bench passed all its runs in sign-off (12 of
-  12 items), with the RTL assertions of R1, R6 and R10 active, and gate-level runs passed
-  on the synthesized and the final netlists (16 of 16 items).
-- R3: the bench's reset runs and the gate-level runs from random starts passed.
-- R4: the lane's cell count is 7,052 after synthesis (r15), against the trial synthesis
+- R1, R2, R6, R8, R10, R12 and R13: the top's bench passed all its runs in sign-off, with
+  the RTL assertions of R1, R6 and R10 active, and gate-level runs passed on the
+  synthesized and the final netlists; the top gave SIGNOFF PASS.
+- R3: the bench's reset runs and the gate-level runs from random starts passed in
+  sign-off, and the four-state reset check found no unknown control output on the final
+  netlists.
+- R4: the lane's cell count is 7,052 after synthesis, against the trial synthesis
   recorded in run r01.
 - R5 and R11: the own floorplan check on the placed top gave 48.0% flat utilization and
-  a die of 1.6000:1 (34 items passed).
+  a die of 1.6000:1.
 - R7: the workload run counted 0 idle channel cycles at page changes.
 - R9: the own scan flush passed through all eight chains of the final netlists.
-- R14: the model test of contiguous profiles ran in CI (96130e2), and the R10 assertion
-  held with profile 3 in the bench.
-- R15: the top's drop run took each lane's power from the lane's own sign-off (1.394 mW)
-  and read 1.463% against its 2.25%.
+- R14: the model test of contiguous profiles ran in CI (ba7fd8b, 13 of 13 steps passed),
+  and the R10 assertion held with profile 3 in the bench.
+- R15: the top's drop run took each lane's power from the lane's own sign-off (1.406 mW)
+  and read 1.335% against its 2.25%; the block in all 1.490% of 3% (estimate).
 
 Corrections without a failing case: the fakeram_256x64 has 139 signal pins, and the early
 SRAM clock takes its offset from the setup time into the SRAM rather than adding to it.
