@@ -30,7 +30,13 @@ build then gave::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS row_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The top's ``--release`` run is recorded in the README's status.
+and ``signoff run signoff/pronghorn_ecc.toml --release`` gave::
+
+    SIGNOFF PASS pronghorn_ecc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make handoff`` on the same build wrote every view and passed each check
+(``handoff_gds``, ``handoff_lef``, ``handoff_spef``, ``handoff_liberty`` at SS, TT and
+FF, ``handoff_sdc`` with 0.0000 ps difference on 3,000 func and 1,590 shift endpoints).
 
 ECO stage
 ---------
