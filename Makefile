@@ -62,7 +62,7 @@ level_views    = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS) $(call results,
 lane_prerequisites = $(if $(filter pronghorn_ecc,$(1)),$(LANE_VIEWS))
 
 # Hook scripts of each level, by the stage that reads them.
-floorplan_scripts_row_lane      := flow/scripts/io_row_lane.tcl flow/scripts/pdn_row_lane.tcl
+floorplan_scripts_row_lane      := flow/scripts/io_row_lane.tcl flow/scripts/pdn_row_lane.tcl flow/scripts/tracks_row_lane.tcl
 floorplan_scripts_pronghorn_ecc := flow/scripts/floorplan_pronghorn_ecc.tcl flow/scripts/io_pronghorn_ecc.tcl \
                                    flow/scripts/pdn_pronghorn_ecc.tcl
 place_scripts_pronghorn_ecc     := flow/scripts/pre_resize_pronghorn_ecc.tcl

@@ -535,3 +535,84 @@ sign-off:
 The margin of 103 ps therefore covers mostly data-path resistance on high-fanout nets.
 The fanout limit of 64 in the flow's SDC mode goes at that cause. The margin stays until a
 routed run shows the residual spread.
+
+The lane's M5 capacitance
+-------------------------
+
+The lane's nets that run mostly on M5 were 14.14% low at global route in r19 and r20
+(66.8 fF estimated against 77.8 fF extracted on 61 nets), after three fits of one
+capacitance per layer, each of which missed on the next run. We looked at what these nets
+see in r20's routed lane:
+
+- Global and detailed route agree on the layer. The group's M5 length was 553.5 um at
+  global route and 536.7 um routed.
+- No wire of the group runs within 0.1 um of an M5 strap, and every net lies under the M6
+  straps to about the same degree.
+- Vias and pins matter little. A constant per net comes out at -0.02 fF in the regression
+  below, and nets under 5 um read -9.9% against -14.6% for the longer ones.
+- Neighbours on the next track set the error. Detailed route puts the few long M5 nets on
+  adjacent tracks, 0.048 um apart.
+
+.. list-table:: r20's lane M5 group by neighbours on the next track
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Global route less extraction
+   * - No neighbour
+     - 27
+     - +1.6%
+   * - Neighbour along less than half the length
+     - 15
+     - -6.9%
+   * - Neighbour along more than half the length
+     - 19
+     - -30.3%
+
+A least-squares fit of the extracted capacitance over the group gives 0.106 fF/um of wire,
+plus 0.074 fF per um of side with a neighbour on the next track and 0.023 fF per um of side
+with one two tracks away. It brings the error per net from 0.285 to 0.071 fF. In r20, 15%
+of the sides had a neighbour, and every 10 points of that share move the group by about
+12%, which is the 0.10 to 0.13 fF/um seen from run to run. The installed estimator has one
+capacitance per um and layer and no term for neighbours, and it ignores via capacitance
+(``set_layer_rc -via -capacitance`` at 1 or at 1000 left the estimate unchanged).
+
+We therefore spread the lane's M5 tracks to 0.096 um (see Routing layers in the floorplan
+notes), where a neighbour adds 0.021 to 0.026 fF per um of side, and kept the r15 fit. The
+decision was made on r20. Two lane builds with the spread grid, run r21 A and a probe B
+with a placement density of 0.66 to get a second layout, checked it:
+
+.. list-table:: Lane layer RC with the spread M5 grid
+   :header-rows: 1
+
+   * - Run
+     - M5 pitch (um)
+     - M5 group
+     - M5 error
+     - Total error
+     - Check
+   * - r20
+     - 0.048
+     - 61 nets, 77.8 fF
+     - -14.14%
+     - +3.30%
+     - ``FAIL 14.14 10``
+   * - r21 A
+     - 0.096
+     - 41 nets, 42.9 fF
+     - +2.08%
+     - +2.67%
+     - ``PASS 2.67 5``
+   * - r21 B
+     - 0.096
+     - 37 nets, 33.5 fF
+     - +4.19%
+     - +2.91%
+     - ``PASS 2.91 5``
+
+The r20 model predicted the extracted capacitance of the new groups within 4% (A) and 2%
+(B). About 20 to 23% of the sides still had a neighbour, and the group would pass between
+about 10% and 55%. M2 to M4 stayed within 3.9% in both. Both lanes signed off (A at +1.2 ps
+setup and +13.4 ps hold, B at +18.6 and +10.6 ps), and their slack correlation passed at
+16.9 and 18.4 ps. A's worst path is a ``word_data`` input through four hold buffers, as in
+r20.

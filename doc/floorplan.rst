@@ -331,6 +331,14 @@ on M6 and M7 between the lane's M6 supply pins. The stock abstract
 (``write_abstract_lef -bloat_occupied_layers``) also blocks M6, because the supply pins
 occupy it, and the CI check fails on such a view.
 
+The lane's vertical M5 tracks are at 0.096 um, twice the platform pitch
+(``flow/scripts/tracks_row_lane.tcl``, read through ``MAKE_TRACKS``). M5 carries about 5% of
+the lane's global-route demand, and on the platform grid detailed route laid its few long
+nets on adjacent tracks, where each neighbour adds about 0.07 fF/um that the global-route
+estimate cannot see (see the lane's M5 capacitance in the correlation notes). The pins keep
+their 0.096 um spacing, now one track of the spread grid (``PLACE_PINS_ARGS``), and stay on
+the platform's grid, which the top routes to.
+
 Checks
 ------
 

@@ -13,10 +13,16 @@ export PLACE_DENSITY = 0.68
 export IO_CONSTRAINTS = $(FLOORPLAN_SCRIPTS)/io_row_lane.tcl
 export IO_PLACER_H    = M4
 export IO_PLACER_V    = M5
+# One track of the spread M5 grid keeps the pins 0.096 um apart, as two tracks of the platform
+# grid did. Two tracks would leave no room for the 176 pins at the bottom right.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # POWER
 export PDN_TCL = $(FLOORPLAN_SCRIPTS)/pdn_row_lane.tcl
 
 # ROUTING
+# M5 tracks at twice the platform pitch. The platform's config.mk sets MAKE_TRACKS after this
+# file is read, so the lane's script needs override.
+override export MAKE_TRACKS = $(FLOORPLAN_SCRIPTS)/tracks_row_lane.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
