@@ -265,6 +265,11 @@ rc-fit-$(1):
 	  --level $(1) $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
 	  $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc \
 	  --out flow/kit/layer_rc_$(1).tcl --source "$(1) (6_final)" --scratch build/rcfit/$(1)
+	$$(PYTHON) scripts/fit_path_rc.py --stock $$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  --layer-rc flow/kit/layer_rc_$(1).tcl --spef $(call results,$(1))/6_final.spef \
+	  --odb $(call results,$(1))/6_final.odb --grt-odb $(call results,$(1))/5_1_grt.odb \
+	  --grt-sdc $(call results,$(1))/5_1_grt.sdc --out flow/kit/layer_rc_$(1).tcl \
+	  --source "$(1) (6_final)" --scratch build/rcfit/$(1)/path
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call rc_fit_rules,$(level))))
