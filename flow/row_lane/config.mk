@@ -53,12 +53,13 @@ export HOLD_SLACK_MARGIN      = 20
 
 # STAGE MARGINS
 # Setup slack that each stage repairs to, in ps; the floorplan repair takes the placement
-# margin. The basis is in the correlation notes: over the lane's 1,000 worst endpoints,
-# with the fitted layer RC, global-route slack was up to 31 ps optimistic against sign-off
-# (7 ps keeps it within 25) and post-tree slack up to 65 ps (41 ps). Placement read up to
-# 197 ps optimistic, all of it at inputs that take hold buffers at the tree, which the
-# tree-stage repair covers, so placement keeps 50 ps.
-export SETUP_SLACK_MARGIN   = 50
-export CTS_SETUP_MARGIN     = 41
-export GRT_SETUP_MARGIN     = 7
+# margin. Derived on run r20 with the layer RC of run r20 (resistance fitted to the
+# driver-to-load resistance), over the 1,000 endpoints worst at sign-off, as stage less
+# sign-off slack: placement mean +50.8 ps (worst +231.1), after the tree +5.5 (worst
+# +44.6), global route -1.4 (worst +18.3). Placement and the tree repair to their mean, since
+# a later repair takes up the spread; global route, the last repair, to its worst less the
+# 25 ps that the correlation check allows.
+export SETUP_SLACK_MARGIN   = 51
+export CTS_SETUP_MARGIN     = 6
+export GRT_SETUP_MARGIN     = 0
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
