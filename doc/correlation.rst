@@ -616,3 +616,175 @@ about 10% and 55%. M2 to M4 stayed within 3.9% in both. Both lanes signed off (A
 setup and +13.4 ps hold, B at +18.6 and +10.6 ps), and their slack correlation passed at
 16.9 and 18.4 ps. A's worst path is a ``word_data`` input through four hold buffers, as in
 r20.
+
+Global route against sign-off, cause by cause
+---------------------------------------------
+
+``scripts/correlation_split.py`` times sign-off's netlist and func constraints at SS, so that
+every netlist change after global route drops out, with a chain of parasitics:
+
+- E0, the global-route estimate, written by ``estimate_parasitics -global_routing
+  -spef_file``. That file leaves out the capacitance on pin nodes that its net totals keep
+  (3,368 fF at the top), and the script puts it back on the pins. Nets that the ECO stage
+  added or changed keep sign-off's network.
+- E1, E0 with each net's wire capacitance scaled to the extracted total, coupling counted as
+  grounded.
+- E2, E1 with each net's resistors scaled so that the sum of its Elmore delays matches the
+  extraction's.
+- sign-off's extraction, which the script reads back within 0.0003 ps of sign-off.
+
+Each step's change in slack is the share of one cause. Over the 1,000 endpoints that are
+worst at sign-off, on run r20 (ps, stage less sign-off slack):
+
+.. list-table:: Global route less sign-off by cause, r20
+   :header-rows: 1
+
+   * - Cause
+     - Lane mean
+     - Lane sd
+     - Top mean
+     - Top sd
+     - Top, 20 worst paths
+   * - Wire capacitance (E0 to E1)
+     - -1.1
+     - 4.9
+     - +25.4
+     - 8.0
+     - +39.2 a path
+   * - Driver-to-load resistance (E1 to E2)
+     - +3.3
+     - 3.7
+     - +26.6
+     - 15.4
+     - +58.7 a path
+   * - Topology, C along the tree (E2 to sign-off)
+     - +0.0
+     - 1.6
+     - +2.2
+     - 3.4
+     - +0.8 a path
+   * - Total
+     - +2.2
+     - 5.8
+     - +54.1
+     - 19.7
+     - +98.7 a path
+
+Four more readings, outside the chain:
+
+- Vias. OpenRCX gives every cut the kit's resistance (65,969 resistors of exactly 17.2 ohm
+  at the top), and a fit of each net's summed resistance to its routed lengths and cuts
+  gives 17.7, 12.2 and 8.6 ohm for V1 to V3, V4 and V5, V6 and V7 (residual 1.0 ohm). The
+  per-cut figure is right; the estimate has too few cuts. Detailed route made 448,682 cuts
+  against 394,981 at global route, and 1,117 against 748 on the nets of the 20 worst paths.
+- Route length and layers. Scaling each net to its routed length per layer moves the mean
+  by +3.1 ps only, and on the worst paths the routed length equals the guide's (1,345
+  against 1,375 um). Detours are not the cause.
+- Pin capacitance is the same in every reading, since the netlist is.
+- Slew at the loads of the traced nets is 19.4 ps higher at sign-off on average, up to
+  72 ps, which the cell delays carry (+9.2 ps of the mean).
+
+The 20 worst paths all run through ``u_output_assembler/readers[0].u_reader`` and share most
+of their 32 nets. Their long nets (50 to 160 um on M3 to M6) extract at 0.19 to 0.21 fF/um
+against 0.15 to 0.17 in the estimate, with equal lengths and layers, and their driver-to-load
+resistance is 29% higher. Over the whole top the nets under 5 um are estimated 38% high and
+those over 20 um 4 to 6% low, so the per-layer sums agree while the long nets in the dense
+region do not. Coupling is about 60% of a long net's capacitance there.
+
+Resistance fitted per driver-to-load path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier fits matched each layer's summed resistance to the estimator's length, which
+took the layers 5 to 10% below the routed wires' figures to offset the extra length that the
+estimator gives short nets, and left the cuts at the kit's figures. ``scripts/fit_path_rc.py``
+(run by ``make rc-fit`` after ``fit_layer_rc.py``) now gives each layer the routed wires'
+own per-um resistance and fits one factor on the kit's per-cut figures to the extracted
+resistance from each driver to each load, over every load (98,423 at the top, 16,867 in the
+lane), unweighted so that long nets count most. The estimator's length on each layer and its
+cuts on the way to a load come from estimates with one ohm on one layer or one group of cuts
+and none elsewhere. The factor came out at 2.41 at the top and 2.22 in the lane, which is
+the cuts that detailed route adds. Capacitance keeps the fit of r11 (top) and r15 (lane).
+
+.. list-table:: Resistance fitted on r20 (ohm/um, and ohm a cut)
+   :header-rows: 1
+
+   * - Figure
+     - Top before
+     - Top fitted
+     - Lane before
+     - Lane fitted
+   * - M2
+     - 26.97
+     - 29.71
+     - 24.50
+     - 29.80
+   * - M3
+     - 29.59
+     - 31.30
+     - 27.84
+     - 31.31
+   * - M4
+     - 16.98
+     - 18.03
+     - 16.31
+     - 18.02
+   * - M5
+     - 18.77
+     - 18.99
+     - 18.07
+     - 18.92
+   * - M6, M7
+     - 11.60, 12.38
+     - 11.87, 12.50
+     - stock
+     - stock
+   * - V1 to V3
+     - 17.20
+     - 41.50
+     - 17.20
+     - 38.21
+   * - V4, V5
+     - 11.80
+     - 28.47
+     - 11.80
+     - 26.21
+   * - V6, V7
+     - 8.20
+     - 19.79
+     - 8.20
+     - 18.21
+
+The sum of the estimated driver-to-load resistance went from 24.8% low to 3.3% high at the
+top and from 30.7% low to 6.0% high in the lane. On r20, in sample:
+
+.. list-table:: Global route less sign-off with the fitted resistance, r20 (ps)
+   :header-rows: 1
+
+   * - Level
+     - Mean before
+     - Mean after
+     - sd after
+     - p99 after
+     - Worst before
+     - Worst after
+   * - row_lane
+     - +2.2
+     - -1.4
+     - 5.1
+     - +13.6
+     - +23.3
+     - +18.3
+   * - pronghorn_ecc
+     - +54.1
+     - +27.5
+     - 16.9
+     - +65.4
+     - +104.8
+     - +82.6
+
+At the top the resistance step now gives -3.6 ps of the mean and capacitance +26.7 ps, so
+capacitance is the largest part left. It sits in the dense readers' long nets, whose
+neighbours the estimator cannot see, as in the lane's M5. Raising the layers' capacitance to
+suit them would take the short nets, already 38% high, further off and the total past the
+5% limit, so the global-route margin covers it (see Stage margins in the flow notes). The
+fit was made on r20; the out-of-sample check is run r23.

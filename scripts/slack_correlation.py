@@ -216,6 +216,19 @@ def flow_margins(config):
     return margins
 
 
+def timing_views(libs, lefs, fail):
+    """The slow Liberty and the LEFs that time a netlist, the macros' own added."""
+    try:
+        libraries = " ".join(rc.slow_libraries() + [str(Path(path).resolve()) for path in libs])
+    except SystemExit as error:
+        fail(str(error))
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+    found = sorted(platform.glob("asap7_tech_1x_*.lef")) + sorted(platform.glob("asap7sc7p5t_*_1x_*.lef"))
+    if len(found) < 2:
+        fail(f"no technology and cell LEF under {platform}")
+    return libraries, found + [Path(path).resolve() for path in lefs]
+
+
 def quantile(values, share):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
@@ -378,15 +391,7 @@ def main():
     margins = flow_margins(arguments.config)
     resources = route_resources(grt_log)
 
-    try:
-        libraries = " ".join(rc.slow_libraries() + [str(Path(path).resolve()) for path in arguments.lib])
-    except SystemExit as error:
-        fail(str(error))
-    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
-    lefs = sorted(platform.glob("asap7_tech_1x_*.lef")) + sorted(platform.glob("asap7sc7p5t_*_1x_*.lef"))
-    lefs += [Path(path).resolve() for path in arguments.lef]
-    if len(lefs) < 2:
-        fail(f"no technology and cell LEF under {platform}")
+    libraries, lefs = timing_views(arguments.lib, arguments.lef, fail)
     common = {"threads": arguments.threads, "libraries": libraries, "lefs": " ".join(str(path) for path in lefs),
               "root": Path.cwd(), "sdc": Path(arguments.sdc).resolve(),
               "stock": Path(arguments.stock).resolve(), "layer_rc": Path(arguments.layer_rc).resolve(),
