@@ -646,36 +646,46 @@ Stage margins
 -------------
 
 Each stage repairs setup to a margin above zero, so that the slack left after the later
-stages and extraction stays positive. These are starting values, set before any routed
-run. They are to be checked against sign-off at the first routed run, where no
-post-global-route slack less its margin may be more than 25 ps optimistic.
+stages and extraction stays positive. The margins are derived from a routed run, with the
+layer RC under test, as each stage's slack less sign-off's over the 1,000 endpoints that are
+worst at sign-off (``scripts/slack_correlation.py``). Placement and the tree repair to their
+mean optimism, because a later repair takes up the spread. Global route is the last repair,
+so it repairs to its worst optimism. Its worst less the 25 ps that the correlation check
+allows was tried first: the lane of run r24 repaired to +3.0 ps at global route with a
+margin of 0 and came out at -7.7 ps after routing.
 
-.. list-table::
+.. list-table:: Setup margins (ps), derived on run r20 with the layer RC of r20
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 22 12 12 54
 
    * - Stage
-     - Margin
-     - Basis
-   * - Floorplan and placement
-     - 50 ps
-     - Clocks are ideal. We allow about 30 ps for the skew that the tree leaves between
-       neighbouring registers, and 20 ps for clock-pin loads and detours.
-   * - Clock tree
-     - 20 ps
-     - Global routing adds detours and a layer assignment that the placement estimate
-       does not see.
-   * - Global route
-     - 0 ps
-     - The route is known. Extraction is expected to read no worse than the global-route
-       estimate, which the first routed run must confirm.
-   * - Hold, every stage
-     - 20 ps
-     - A lane's hold reads a few ps worse in flat timing than alone, and the rest covers
-       extraction.
+     - row_lane
+     - pronghorn_ecc
+     - Basis (stage less sign-off slack, lane and top)
+   * - Floorplan and placement (``SETUP_SLACK_MARGIN``)
+     - 51
+     - 108
+     - Mean +50.8 and +107.8, with ideal clocks.
+   * - Clock tree (``CTS_SETUP_MARGIN``)
+     - 6
+     - 77
+     - Mean +5.5 and +76.8.
+   * - Global route (``GRT_SETUP_MARGIN``)
+     - 19
+     - 83
+     - Worst +18.3 and +82.6 (means -1.4 and +27.3).
+   * - Hold, every stage (``HOLD_SLACK_MARGIN``)
+     - 20
+     - 10
+     - A lane's hold reads a few ps worse in flat timing than alone. At the top nearly every
+       endpoint under margin is a scan input fed by its neighbour, and 20 ps ran out of
+       buffers.
 
-The clock-tree repair runs in the POST_CTS hook after the SDC is read again, and the
-global-route margin is set by the PRE_GLOBAL_ROUTE hook.
+The top's global-route margin stays high because the long nets of the dense output readers
+carry about 20% more capacitance per um than the per-layer fit gives (see the correlation
+notes), and the estimator has no term for it. The clock-tree repair runs in the POST_CTS
+hook after the SDC is read again, and the global-route margin is set by the
+PRE_GLOBAL_ROUTE hook.
 
 Checks in CI
 ------------

@@ -96,10 +96,10 @@ export CAP_MARGIN  = 20
 # resistance), over the 1,000 endpoints worst at sign-off, as stage less sign-off slack:
 # placement mean +107.8 ps (worst +282.6), after the tree +76.8 (worst +172.6), global route
 # +27.3 (p99 +65.4, worst +82.6). Placement and the tree repair to their mean, and global
-# route to its worst less the 25 ps that the correlation check allows. The global-route
-# figure stays high because the long nets of the dense output readers carry about 20% more
-# capacitance per um than the per-layer fit gives, which the estimator has no term for.
+# route, the last repair, to its worst. The global-route figure stays high because the long
+# nets of the dense output readers carry about 20% more capacitance per um than the
+# per-layer fit gives, which the estimator has no term for.
 export SETUP_SLACK_MARGIN   = 108
 export CTS_SETUP_MARGIN     = 77
-export GRT_SETUP_MARGIN     = 58
+export GRT_SETUP_MARGIN     = 83
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_pronghorn_ecc_pre.tcl

@@ -57,9 +57,10 @@ export HOLD_SLACK_MARGIN      = 20
 # driver-to-load resistance), over the 1,000 endpoints worst at sign-off, as stage less
 # sign-off slack: placement mean +50.8 ps (worst +231.1), after the tree +5.5 (worst
 # +44.6), global route -1.4 (worst +18.3). Placement and the tree repair to their mean, since
-# a later repair takes up the spread; global route, the last repair, to its worst less the
-# 25 ps that the correlation check allows.
+# a later repair takes up the spread. Global route is the last repair and takes its worst:
+# a trial at its worst less 25 ps (run r24) repaired to +3.0 ps there and came out at
+# -7.7 ps after routing.
 export SETUP_SLACK_MARGIN   = 51
 export CTS_SETUP_MARGIN     = 6
-export GRT_SETUP_MARGIN     = 0
+export GRT_SETUP_MARGIN     = 19
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
