@@ -69,8 +69,7 @@ place_scripts_pronghorn_ecc     := flow/scripts/pre_resize_pronghorn_ecc.tcl
 cts_scripts_pronghorn_ecc       := flow/scripts/cts_pronghorn_ecc_pre.tcl flow/scripts/cts_pronghorn_ecc_post.tcl \
                                    flow/scripts/clock_branches.tcl flow/scripts/scan_restitch.tcl \
                                    flow/scripts/scan_common.tcl
-grt_scripts_pronghorn_ecc       := flow/scripts/grt_pronghorn_ecc_pre.tcl flow/scripts/clock_branches.tcl \
-                                   flow/scripts/clock_leaves.tcl flow/scripts/clock_leaves_route.tcl
+grt_scripts_pronghorn_ecc       := flow/scripts/grt_pronghorn_ecc_pre.tcl flow/scripts/clock_branches.tcl
 eco_scripts_pronghorn_ecc       := flow/scripts/eco_pronghorn_ecc.tcl
 
 define stage_rules

@@ -1,6 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] pre_global_route.tcl]
 source [file join [file dirname [file normalize [info script]]] clock_branches.tcl]
-source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
 
 # CLOCK BALANCE ON THE ROUTED ESTIMATE
 # The top is routed globally once, and the clock groups and the macro clock pins are set
