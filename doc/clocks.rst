@@ -35,10 +35,27 @@ the channel output and skid registers.
 Clock routing
 ~~~~~~~~~~~~~
 
-At the top both clock trees are routed on M4 to M7 (``set_routing_layers -clock``
-through ``CLOCK_ROUTING_LAYERS``), and the tree is built and balanced with the fitted RC of
-M4 for horizontal and M5 for vertical wire. We chose a layer range over a non-default rule
-for these reasons:
+At the top both clock trees are meant to run on M4 to M7 (``CLOCK_ROUTING_LAYERS``), and
+the tree is built and balanced with the fitted RC of M4 for horizontal and M5 for vertical
+wire. The global router applies ``set_routing_layers -clock`` only to clock nets that drive
+no register, so every leaf net, which carries most of the clock wire, is routed as a signal
+net. Release 1.0's final database (r19, and r20 built again) holds 20,312 um of clock wire
+on 1,186 nets, 75.0% of it on M2 to M4 (26.4% on M2, 28.9% on M3), the same share as r09
+and r11 before the range was set, and at global route 633 of its 686 leaf nets ran on M2
+and M3. The balance at global route reads the leaves on the layers that they really use,
+since it times the global-route estimate, while the tree step's estimate does not.
+
+A hook that routed every leaf net again on the clock layers, in a scratch session that left
+the other nets out, and merged the routes back (runs r22 and r23) brought the routed share
+on M2 to M4 down to 58.4% on 20,676 um. But r23's top ended at -51.7 ps setup, and its
+detailed route strayed further from the guides than r20's: scaling each net to its routed
+length and layers moved the global-route estimate by +35.4 ps on average against +3.1 ps in
+r20. The merged leaf routes had not seen the other nets' demand on M4 to M7, which is the
+likely cause. The hook was withdrawn, and the leaves run as in r20 until a version that
+routes them with that demand is tried.
+
+We chose a layer range
+over a non-default rule for these reasons:
 
 - The first routed tops had been balanced against M5 wire, but the router put 74% of the
   clock wire on M2 to M4 (run r09), and M2 and M3 have 27 to 30 ohm/um against 17 to 19 on

@@ -298,3 +298,53 @@ figures.
      - 0
      - 0
      - 5,765.7
+   * - r20
+     - fa89d09
+     - both
+     - GDS, SIGNOFF PASS at both levels; the same figures as r19 (r20_baseline.rst)
+     - +2.3 (top), +8.9 (lane)
+     - 0
+     - +10.7 (top), +11.0 (lane)
+     - 0
+     - 0
+     - 5,765.7 (top), 1,136.4 (lane)
+   * - r21 A, B
+     - 6778ccb's lane inputs, before commit
+     - row_lane
+     - GDS, SIGNOFF PASS; M5 tracks at 0.096 um, B a probe at a density of 0.66 (r21_lane_m5.rst)
+     - +1.2 (A), +18.6 (B)
+     - 0
+     - +13.4 (A), +10.6 (B)
+     - 0
+     - 0
+     - 1,138.1 (A), 1,135.3 (B)
+   * - r22
+     - 6778ccb's top inputs in a first form, before commit
+     - pronghorn_ecc
+     - global route; clock leaf nets on M4 to M7 (r22_clock_leaves.rst)
+     - +104.8 (estimate)
+     - 0
+     - +10.0 (estimate)
+     - 0
+     - 
+     - 5,932.9 (ORFS at global route; r20 5,931.8)
+   * - r23
+     - 6778ccb's flow inputs
+     - both
+     - GDS; lane SIGNOFF PASS, top SIGNOFF FAIL (setup, port skew) (r23_leaves_lane.rst)
+     - -51.7 (top), +1.2 (lane)
+     - -526.7 (top, 30 endpoints)
+     - +6.3 (top, ECO stage), +13.4 (lane)
+     - 0
+     - 0
+     - 1,138.1 (lane)
+   * - r24
+     - d6cce69
+     - both
+     - global route of the top; lane GDS (r24_margins.rst)
+     - +57.6 (top estimate), -7.7 (lane, ORFS)
+     - 
+     - +8.2 (top estimate), +13.8 (lane, ORFS)
+     - 0
+     - 
+     - 1,150.5 (lane, ORFS)

@@ -35,5 +35,6 @@ scratch session that leaves every other net out, and reads the merged segments b
      - 579,160
 
 The 7 leaf nets left on M2 and M3 had been routed again by the repair's incremental routes,
-after registers moved. The hook now follows those routes too. The run stopped at global
-route; r23 routes the same change with the lane of r21.
+after registers moved, and the committed form of the hook (6778ccb) followed those routes
+too. The run stopped at global route; r23 routed the committed form with the lane of r21,
+and the hook was withdrawn after it.
