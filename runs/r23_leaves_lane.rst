@@ -5,6 +5,12 @@ r23: clock leaves on the clock layers, lane on the spread M5 grid
 top, the lane's M5 tracks at 0.096 um, and otherwise release 1.0 (the r11 and r15 layer RC,
 margins 50, 118 and 103 ps at the top). It is the first routed top with either change.
 
+.. image:: r23_pronghorn_ecc_overview.png
+   :width: 480
+
+The routed top with the supply straps left out (``scripts/layout_picture.py --no-straps``).
+The worst paths run inside ``u_output_assembler/readers[0].u_reader``.
+
 Sign-off
 --------
 
@@ -33,7 +39,11 @@ balance added 221 delay buffers (target 476.7 ps against a mean of 453.5), again
 r20, and the worst path's launch leaf carries three of them.
 
 The final database has 20,676 um of clock wire on 1,383 nets, 58.4% on M2 to M4 (75.0% in
-r20). The hook was withdrawn from the flow after this run.
+r20). The clock report got worse, not better: ``CHECK clock_report FAIL 68.0..102.9
+60..90``, with four SRAM pins outside their window (one in r20) and 93.7 ps of core_clk skew
+at the registers (61.8 ps in r20). The project's own checks ended at 12 passed and 4 failed
+(the top's sign-off, flat timing at SS at -51.7 ps, the clock report and the top's slack
+correlation at 65.1 ps). The hook was withdrawn from the flow after this run.
 
 Out-of-sample check of the layer RC fitted on r20
 -------------------------------------------------
