@@ -788,3 +788,78 @@ neighbours the estimator cannot see, as in the lane's M5. Raising the layers' ca
 suit them would take the short nets, already 38% high, further off and the total past the
 5% limit, so the global-route margin covers it (see Stage margins in the flow notes). The
 fit was made on r20; the out-of-sample check is run r23.
+
+Capacitance and routing density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capacitance left at the top follows the neighbours. In the routed database of r20 we
+counted, for every wire, the share of its length that has another net on an adjacent track.
+Over nets of 2 um and more, that share correlates with the extracted capacitance over the
+layer figures at r = 0.81 (r20 and r23 alike, 0.88 over 20 um):
+
+.. list-table:: Extracted capacitance by adjacent-track share, r20 (21,624 nets of 2 um and more)
+   :header-rows: 1
+
+   * - Share of length beside another net
+     - fF/um extracted
+     - Extracted over the layer figures
+   * - 0 to 0.14
+     - 0.123
+     - 0.85
+   * - 0.14 to 0.27
+     - 0.147
+     - 1.03
+   * - 0.27 to 0.39
+     - 0.166
+     - 1.14
+   * - 0.39 to 0.50
+     - 0.183
+     - 1.22
+   * - 0.50 to 1
+     - 0.205
+     - 1.33
+
+That share is known only after detailed route. At global route the nearest measure is the
+guides' demand, the number of nets whose guides cover a gcell over its capacity, averaged
+along each net. ``scripts/density_cap.py`` multiplies each signal net's estimated wire
+capacitance by 1 + k (demand less its mean), fits k on one run and times the result with
+the chain of ``correlation_split.py``. The router's stored usage was tried first and dropped,
+because it counts blocked tracks and on r23 it no longer followed the guides. Fitted on r20,
+k is +0.648 (r23 alone gives +0.635). Applied unchanged to r23 (ps, stage less sign-off
+slack over the 1,000 worst endpoints):
+
+.. list-table:: The density term out of sample
+   :header-rows: 1
+
+   * - View
+     - r20 mean
+     - r20 worst
+     - r23 mean
+     - r23 worst
+   * - The estimate
+     - +27.5
+     - +82.6
+     - +43.4
+     - +138.8
+   * - With the density term
+     - +21.3
+     - +79.8
+     - +29.8
+     - +111.7
+   * - Wire capacitance as extracted
+     - +0.8
+     - +25.4
+     - +11.3
+     - +70.0
+
+Per net the term removes 16.7% of the absolute capacitance error on r23 (20.0% over 20 um,
+45.9% on the 48 nets of the 20 worst paths). Known exactly, the routed share would remove
+44.7% in the same form, so the guides reach about a third of what the neighbours explain.
+
+The installed estimator cannot apply such a term. ``set_layer_rc`` and ``set_wire_rc`` hold
+one figure per layer, ``set_load`` and ``sta::set_pi_model`` replace a net's network with a
+lumped or hand-made load, and a net read back from a SPEF after the estimate is estimated
+again as soon as the resizer changes it. A scaled SPEF could serve the reports after global
+route, but repair would not see it, and the margin would still have to cover what repair
+left. The global-route margin therefore stays at the stage's worst, and the term is not in
+the flow. A per-layer k, a window around the net and the adjacent layers were not tried.
