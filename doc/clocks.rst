@@ -54,6 +54,12 @@ r20. The merged leaf routes had not seen the other nets' demand on M4 to M7, whi
 likely cause. The hook was withdrawn, and the leaves run as in r20 until a version that
 routes them with that demand is tried.
 
+Run r25, without the hook and with the layer RC's cuts at 2.41 times the kit's figures,
+holds 21,236 um of clock wire on 1,571 nets, 74.9% of it on M2 to M4 (26.1% on M2, 28.1% on
+M3). Its balance at global route added 715 delay buffers against r20's 331, and the
+registers spread to 114.4 ps of core_clk skew. The estimate reads the leaf nets' via stacks
+slower than the routed tree does, which is the likely cause, but it was not traced.
+
 We chose a layer range
 over a non-default rule for these reasons:
 

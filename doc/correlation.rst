@@ -789,6 +789,47 @@ suit them would take the short nets, already 38% high, further off and the total
 5% limit, so the global-route margin covers it (see Stage margins in the flow notes). The
 fit was made on r20; the out-of-sample check is run r23.
 
+A run built with the path fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r25 was built with this fit and with margins derived from r20 on it (top 108, 77 and
+83 ps). The lane's estimate held: global route read -1.6 ps mean and +18.2 ps worst against
+sign-off, and the check passed at -0.8 ps. The top's did not:
+
+.. list-table:: Top, global route less sign-off with the path-fitted RC (ps)
+   :header-rows: 1
+
+   * - Run
+     - How the run was built
+     - Mean
+     - Worst
+   * - r20
+     - old RC, margins 50, 118 and 103 ps (in sample)
+     - +27.5
+     - +82.6
+   * - r23
+     - old RC, same margins, clock leaf hook
+     - +42.6
+     - +138.8
+   * - r25
+     - path-fitted RC, margins 108, 77 and 83 ps
+     - +111.9
+     - +174.4
+
+Read against r25's routed database before the ECO stage, the data part is +130.5 ps of a
++116.1 ps mean, almost all on nets, and 770 of the 1,000 endpoints lie in the two output
+readers. On the worst path the readers' select line fans
+out to 64 and then 44 loads. Both nets have the same capacitance at global route as
+extracted (within 0.1 fF), but the stage through them took 87 ps at global route and 171 ps
+extracted. The routed tree of a high-fanout net reaches its far loads through long chains of
+short segments and cuts, and one per-um figure per layer and one factor on the cuts, fitted
+over every driver-to-load path of r20, is set by the many short nets. The smaller margins
+of r25 also left these select trees coarser than r20's, which had been repaired harder
+after the tree. So the fit removed resistance error on r20's layout and on r23's, but a run
+built with it and with correspondingly smaller margins made the error larger than before.
+The top's margins are therefore derived from r25 itself (see Stage margins in the flow
+notes).
+
 Capacitance and routing density
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

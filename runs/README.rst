@@ -348,3 +348,13 @@ figures.
      - 0
      - 
      - 1,150.5 (lane, ORFS)
+   * - r25
+     - c3bba5d
+     - both
+     - GDS; lane SIGNOFF PASS, top SIGNOFF FAIL (setup, hold, slew, port skew) (r25_candidate.rst)
+     - -60.6 (top), +15.6 (lane)
+     - -8,712 (top, 384 endpoints)
+     - -3.7 (top), +13.1 (lane)
+     - 0
+     - 0
+     - 5,848.8 (top), 1,141.2 (lane)
