@@ -877,24 +877,42 @@ slack over the 1,000 worst endpoints):
      - r20 worst
      - r23 mean
      - r23 worst
+     - r25 mean
+     - r25 worst
    * - The estimate
      - +27.5
      - +82.6
      - +43.4
      - +138.8
+     - +79.1
+     - +142.5
    * - With the density term
      - +21.3
      - +79.8
      - +29.8
      - +111.7
+     - +72.6
+     - +130.3
    * - Wire capacitance as extracted
      - +0.8
      - +25.4
      - +11.3
      - +70.0
+     - +61.7
+     - +118.5
+   * - Resistance as extracted too
+     - 
+     - 
+     - 
+     - 
+     - +5.2
+     - +22.8
 
 Per net the term removes 16.7% of the absolute capacitance error on r23 (20.0% over 20 um,
-45.9% on the 48 nets of the 20 worst paths). Known exactly, the routed share would remove
+45.9% on the 48 nets of the 20 worst paths) and 13.1% on r25. On r25 capacitance is only
++17.4 ps of the +79.1 ps mean, and resistance +56.5 ps, so the term helps least where the
+error is largest. These figures time sign-off's netlist, so they differ from the slack
+correlation check's, which times each stage's own netlist. Known exactly, the routed share would remove
 44.7% in the same form, so the guides reach about a third of what the neighbours explain.
 
 The installed estimator cannot apply such a term. ``set_layer_rc`` and ``set_wire_rc`` hold

@@ -647,45 +647,56 @@ Stage margins
 
 Each stage repairs setup to a margin above zero, so that the slack left after the later
 stages and extraction stays positive. The margins are derived from a routed run, with the
-layer RC under test, as each stage's slack less sign-off's over the 1,000 endpoints that are
-worst at sign-off (``scripts/slack_correlation.py``). Placement and the tree repair to their
-mean optimism, because a later repair takes up the spread. Global route is the last repair,
-so it repairs to its worst optimism. Its worst less the 25 ps that the correlation check
-allows was tried first: the lane of run r24 repaired to +3.0 ps at global route with a
-margin of 0 and came out at -7.7 ps after routing.
+layer RC under test, as each stage's slack less the routed slack over the 1,000 endpoints
+that are worst after routing (``scripts/slack_correlation.py``). Placement and the tree
+repair to their mean optimism, because a later repair takes up the spread. Global route is
+the last repair, so it repairs to its worst optimism. Its worst less the 25 ps that the
+correlation check allows was tried first: the lane of run r24 repaired to +3.0 ps at global
+route with a margin of 0 and came out at -7.7 ps after routing.
 
-.. list-table:: Setup margins (ps), derived on run r20 with the layer RC of r20
+.. list-table:: Setup margins (ps)
    :header-rows: 1
-   :widths: 22 12 12 54
+   :widths: 22 10 30 10 28
 
    * - Stage
      - row_lane
+     - Basis, lane
      - pronghorn_ecc
-     - Basis (stage less sign-off slack, lane and top)
+     - Basis, top
    * - Floorplan and placement (``SETUP_SLACK_MARGIN``)
      - 51
-     - 108
-     - Mean +50.8 and +107.8, with ideal clocks.
+     - Mean +50.8 on r20, +51.1 on r25
+     - 154
+     - Mean +154.3 on r25
    * - Clock tree (``CTS_SETUP_MARGIN``)
      - 6
-     - 77
-     - Mean +5.5 and +76.8.
+     - Mean +5.5 on r20, +4.0 on r25
+     - 122
+     - Mean +122.0 on r25
    * - Global route (``GRT_SETUP_MARGIN``)
      - 19
-     - 83
-     - Worst +18.3 and +82.6 (means -1.4 and +27.3).
+     - Worst +18.3 on r20, +18.2 on r25
+     - 182
+     - Worst +182.4 on r25 (mean +116.1)
    * - Hold, every stage (``HOLD_SLACK_MARGIN``)
      - 20
+     - A lane's hold reads a few ps worse in flat timing than alone.
      - 10
-     - A lane's hold reads a few ps worse in flat timing than alone. At the top nearly every
-       endpoint under margin is a scan input fed by its neighbour, and 20 ps ran out of
-       buffers.
+     - Nearly every endpoint under margin is a scan input fed by its neighbour, and 20 ps ran
+       out of buffers.
 
-The top's global-route margin stays high because the long nets of the dense output readers
-carry about 20% more capacitance per um than the per-layer fit gives (see the correlation
-notes), and the estimator has no term for it. The clock-tree repair runs in the POST_CTS
-hook after the SDC is read again, and the global-route margin is set by the
-PRE_GLOBAL_ROUTE hook.
+The lane's margins were derived on r20 with the layer RC fitted there, and r25, built with
+them, gives them back within 2 ps against sign-off, so they stand. The top's margins derived
+the same way on r20 (108, 77 and 83 ps) did not hold: r25, built with them, came out at
+-60.6 ps setup. The top's figures above are r25's, read against its routed database before
+the ECO stage, which was the reading at hand first. Sign-off's reading of r25 is 151.4, 119.3
+and 174.4 ps, so the settings are up to 8 ps above it.
+
+The top's global-route margin is large for a figure that the correlation notes show. The
+readers' high-fanout select nets carry the same capacitance at global route as extracted,
+but route with about twice the delay to their far loads, which a per-layer and per-cut
+resistance cannot give. The clock-tree repair runs in the POST_CTS hook after the SDC is read
+again, and the global-route margin is set by the PRE_GLOBAL_ROUTE hook.
 
 Checks in CI
 ------------

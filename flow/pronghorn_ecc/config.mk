@@ -92,14 +92,14 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN  = 20
 
 # STAGE MARGINS
-# Derived on run r20 with the layer RC of run r20 (resistance fitted to the driver-to-load
-# resistance), over the 1,000 endpoints worst at sign-off, as stage less sign-off slack:
-# placement mean +107.8 ps (worst +282.6), after the tree +76.8 (worst +172.6), global route
-# +27.3 (p99 +65.4, worst +82.6). Placement and the tree repair to their mean, and global
-# route, the last repair, to its worst. The global-route figure stays high because the long
-# nets of the dense output readers carry about 20% more capacitance per um than the
-# per-layer fit gives, which the estimator has no term for.
-export SETUP_SLACK_MARGIN   = 108
-export CTS_SETUP_MARGIN     = 77
-export GRT_SETUP_MARGIN     = 83
+# Derived on run r25, the first run built with the resistance fitted on r20, over the 1,000
+# endpoints worst after routing, as stage less routed slack before the ECO stage: placement
+# mean +154.3 ps, after the tree +122.0, global route +116.1 (worst +182.4). Sign-off's
+# reading of the same run is 151.4, 119.3 and 174.4. Placement and the tree repair to their
+# mean, and global route, the last repair, to its worst. The global-route figure is large
+# because the readers' high-fanout select nets route with far more resistance to their far
+# loads than the estimate gives, at the same capacitance.
+export SETUP_SLACK_MARGIN   = 154
+export CTS_SETUP_MARGIN     = 122
+export GRT_SETUP_MARGIN     = 182
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_pronghorn_ecc_pre.tcl
