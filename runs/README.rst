@@ -358,3 +358,13 @@ figures.
      - 0
      - 0
      - 5,848.8 (top), 1,141.2 (lane)
+   * - r26
+     - 0dc028a's top margins on r25's synthesis and lane
+     - pronghorn_ecc
+     - detailed route, read before the ECO stage (r26_margins.rst)
+     - +25.4 (routed, OpenRCX of the flow)
+     - 0
+     - -19.9 (routed, before hold repair)
+     - 0
+     - 0
+     - 6,043.3 (ORFS at global route)
