@@ -62,8 +62,15 @@ Two misses are left for the ECO stage and beyond:
 - The clock. The balance at global route raises its target to the latest register group
   less 40 ps, and here one group read 598 ps against a mean of 465 ps, so 890 delay buffers
   went in. Routed, the registers spread over 109.5 ps, and the SRAM clock pins lie 26.1 to
-  116.5 ps early, seven of them outside the 60 to 90 ps window. Which group set the target
-  was not traced.
+  116.5 ps early, seven of them outside the 60 to 90 ps window. Surveyed again on the
+  tree's database with the same global route and estimate, three leaves
+  (``clkbuf_leaf_13``, ``_17`` and ``_18`` of ``core_clk_regs``, 38 registers) read 596 to
+  598 ps and set the target alone; the next group, the clock gate of
+  ``stages[5].u_rs_encoder``, reads 551 ps. Each of the three sits behind delay buffers that
+  the tree stage's trim had added (``clock_delay_65``, ``_132`` and ``_133``), so the tree
+  stage, estimating clock wire on M4 and M5, read them early, and global route, with the
+  leaves on M2 and M3 and the fitted cuts, reads them late. The two estimates of the clock
+  must agree before the balance can hold; that is the next step on the clock.
 
 The ECO stage was started on this database afterwards; see below for what was read.
 
