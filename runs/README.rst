@@ -361,10 +361,10 @@ figures.
    * - r26
      - 0dc028a's top margins on r25's synthesis and lane
      - pronghorn_ecc
-     - detailed route, read before the ECO stage (r26_margins.rst)
-     - +25.4 (routed, OpenRCX of the flow)
+     - ECO stage, read by its own extraction (r26_margins.rst)
+     - +38.1 (after the ECO stage; +25.4 before)
      - 0
-     - -19.9 (routed, before hold repair)
+     - +0.7 (after the ECO stage)
      - 0
      - 0
      - 6,043.3 (ORFS at global route)

@@ -72,11 +72,16 @@ Two misses are left for the ECO stage and beyond:
   leaves on M2 and M3 and the fitted cuts, reads them late. The two estimates of the clock
   must agree before the balance can hold; that is the next step on the clock.
 
-The ECO stage was started on this database afterwards; see below for what was read.
+The ECO stage was then run on this database (413 new or resized cells, every net routed
+again). Its own extraction afterwards read::
+
+    [INFO FLW-0921] ECO: setup 38.1 ps, hold 0.7 ps, 16 slew and 0 capacitance violations.
+
+So setup and hold close, and 16 slew misses remain (r25: -60.6 ps, -8.2 ps and 56).
 
 Not run
 -------
 
-Sign-off and the project's own checks were not run on r26, and the slack correlation of
+The finish stage, sign-off and the project's own checks were not run on r26, and the slack correlation of
 these margins is not measured. The run is not a clean checkout, so it cannot stand for a
 release.
