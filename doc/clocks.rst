@@ -162,7 +162,7 @@ Edges are counted from the first edge of each clock that samples the low input.
    enable (``core_port_open`` or ``ch_port_open``) is 0.
 2. At edge 3 the port flops load 0: ``host_tready`` in the core domain, ``ch0_tvalid`` and
    ``ch1_tvalid`` in the channel domain. Each of these ANDs the port enable into its own
-   next-state logic, so a transfer at edges 1 and 2 is an ordinary transfer. The closed
+   next-state logic, so a transfer at edges 1 to 3 is an ordinary transfer. The closed
    flag is set at the same edge.
 3. The closed flag crosses to the other domain through a synchronizer.
 4. Once a domain has both closed flags, it sets hold, and its reset output goes low. Its

@@ -273,7 +273,7 @@ Throughput holds with margin at every lane count. No two lanes read one bank in 
 The model is a bound on the design for PROFILE_3 only. Its lanes take a new row in the
 cycle after the last read of the previous one, while the row lane's ``lane_ready`` returns
 two cycles after its last word. Where the lanes set the pace (profiles 0 to 2) the design
-is up to 20% slower than the model, and still inside the budget (the bench's schedule
+is up to 26% slower than the model, and still inside the budget (the bench's schedule
 bound in the verification chapter).
 
 Note that the release-to-done figure exceeds 7 cycles in many cases. There the first

@@ -358,8 +358,7 @@ one input alone does at every port exactly what a reset of both does. The rules 
 - A pulse must last at least eight ``ch_clk`` cycles (17.8 ns), the first one after
   power-up too, because the sequence flops have no reset and the first reset sets them.
 - Assertion and release may come at any time against either clock.
-- The rule was derived for the functional periods of both clocks. Other ratios have not
-  been analysed.
+- These rules hold with both clocks at their functional periods.
 
 Edges below are counted in each port's own clock from the first edge that samples the
 low input, with both clocks at their functional periods. An input that falls within a
@@ -378,7 +377,8 @@ flop's setup time before an edge is seen one edge later.
        ``core_clk`` cycles
    * - ``host_restart``
      - 1 from the edge where the core logic takes its reset (edge 8 to 12)
-     - 1 until the cycle after the first valid configuration beat
+     - 1 through cycle *n* + 1, where *n* is the cycle in which the first valid
+       configuration beat is accepted
    * - ``host_error``, ``host_encoding``
      - 0 from edge 8 to 12
      - as in normal operation
@@ -392,7 +392,8 @@ flop's setup time before an edge is seen one edge later.
      - not reset, and can change while ``chN_tvalid`` is 0
      -
 
-A transfer completed before its port flop goes to 0 is an ordinary transfer. Every page
+Each port flop goes to 0 at edge 3 of its clock. A transfer completed at or before that
+edge is an ordinary transfer. Every page
 held in the block is then lost. The write path must resend its pages from a configuration
 beat once it sees ``host_restart``. A channel sequencer must accept that ``chN_tvalid``
 falls without a transfer during a reset, which the AXI4-Stream rule does not allow

@@ -59,14 +59,15 @@ Ports
      - out
      - 1
      - core
-     - 1 from reset until the cycle after the first valid configuration beat is
-       accepted
+     - 1 from reset through cycle *n* + 1, where *n* is the cycle in which the first
+       valid configuration beat is accepted
    * - ``host_error``
      - out
      - 1
      - core
      - One-cycle pulse for each page whose length differs from its geometry, and for
-       each configuration beat with an invalid codeword count
+       each configuration beat with an invalid codeword count, in cycle *n* + 2 for the
+       beat accepted in cycle *n*
    * - ``host_encoding``
      - out
      - 1
@@ -174,16 +175,18 @@ codeword of its geometry, whichever comes first.
 
 - A page whose ``host_tlast`` comes on beat 128 x *codewords* is complete and is encoded.
 - A short page, whose ``host_tlast`` comes earlier, is discarded: none of it is sent, its
-  buffer is free again, and ``host_error`` pulses once.
-- A long page is complete at beat 128 x *codewords* and is encoded. The beats after it, up
-  to and including the next beat with ``host_tlast``, are accepted and discarded, and
-  ``host_error`` pulses once.
+  buffer is free again and takes the next page, and ``host_error`` pulses once.
+- A long page, whose beat 128 x *codewords* lacks ``host_tlast``, is complete at that beat
+  and is encoded. The data beats after it, up to and including the next data beat with
+  ``host_tlast``, are accepted and discarded, and ``host_error`` pulses once.
+  Configuration beats in the tail set the pending configuration, and their ``host_tlast``
+  does not end the tail.
 - After reset, and until the first valid configuration beat is accepted, ``host_restart`` is 1
   and every data beat is accepted and discarded. The write path resends its pages from a
   configuration beat when it sees ``host_restart``.
 
 ``host_tready`` is 0 during reset (see below) and while the next beat would start a page
-but neither page buffer is free. It does not depend on ``host_tvalid``, ``host_tuser`` or
+and the page buffer next in turn is not free, even if the other one is. It does not depend on ``host_tvalid``, ``host_tuser`` or
 ``host_tdata`` in the same cycle.
 
 Page buffers and encoding
@@ -192,7 +195,8 @@ Page buffers and encoding
 Two page buffers are filled in turn. A complete page is encoded codeword by codeword, in
 order, once the other page has finished encoding. ``host_encoding`` is 1 from the cycle
 after encoding of a page starts to the cycle in which its last codeword is encoded, and
-is 0 when no page is being encoded. A buffer is free again when both channels have read
+is 0 when no page is being encoded. With no page being encoded, it rises in cycle *n* + 3
+for a page whose last beat is accepted in cycle *n*. A buffer is free again when both channels have read
 all of its codewords into their output FIFOs. With both channels always ready, the sustained host rate is set by
 the channels, and the encoder needs at most 768 / ``ROW_LANES`` core cycles of
 ``host_encoding`` for each codeword (192 at four lanes).
@@ -233,7 +237,8 @@ Resets
 
 ``core_rst_n`` and ``ch_rst_n`` are asynchronous, active low, and each resets the whole
 block, so that the two domains are never out of step. Both clocks must run during reset,
-and a reset pulse must last at least eight ``ch_clk`` cycles.
+and a reset pulse must last at least eight ``ch_clk`` cycles. These rules hold with both
+clocks at their functional periods.
 
 On assertion of either reset input:
 
@@ -241,7 +246,7 @@ On assertion of either reset input:
    the third rising edge of ``core_clk`` after the reset input falls, and ``ch0_tvalid``
    and ``ch1_tvalid`` are 0 from the third rising edge of ``ch_clk`` (one edge later
    where the input falls within a flip-flop's setup time before an edge). A transfer
-   completed before then is an ordinary transfer.
+   completed at or before that edge is an ordinary transfer.
 2. Each domain's logic enters reset only once both domains have closed their ports, so no
    port accepts or offers a transfer while the logic behind it is in reset.
 3. All pages in the block are lost, and ``host_restart`` is 1.

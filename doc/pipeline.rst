@@ -46,7 +46,7 @@ Page *p* (0 or 1) uses banks 8 *p* to 8 *p* + 7. Page word *w* (0 to 2,047) is i
 (``pages[p].banks[b].u_bank``).
 
 A page goes through five states. The two pages are filled in turn and encoded in the
-same order, so the page that fills next is also the first one to become free.
+same order.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ index in the page, into banks 2 (*k* mod 4) and 2 (*k* mod 4) + 1 at address *k*
 The page tracker has three modes: between pages, filling, and discarding the tail of a
 long page. It follows the rules of the interface chapter. ``host_error`` pulses for an
 invalid configuration beat, at the ``host_tlast`` of a short page, and at the first
-discarded beat after a long page, one cycle after the beat is handled. ``host_restart``
+discarded beat after a long page, in cycle *n* + 2 for the beat accepted in cycle *n*. ``host_restart``
 is set by reset and cleared by the first valid configuration beat, as the reference model
 does. A configuration beat with an invalid codeword count leaves ``host_restart`` at 1.
 

@@ -77,8 +77,8 @@ Throughput
 - The encoder must finish a codeword in 768 / ``ROW_LANES`` core cycles, 256 at the
   three lanes built (8.5 GB/s). A page of eight codewords then encodes in at most 2,048
   cycles and fills in 1,024, both inside the 2,590 cycles in which the channels drain the
-  other page. So with both channels ready they never wait for the encoder at a page
-  change.
+  other page. So with pages of eight codewords and both channels ready they never wait
+  for the encoder at a page change.
 
 Memories
 ~~~~~~~~
