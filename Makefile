@@ -25,8 +25,8 @@ help:
 	@echo "timing-LEVEL             worst slack and paths of a stage (REPORT_STAGE, default 3_place)"
 	@echo "scan-check-LEVEL         scan flops and chains of a stage (SCAN_STAGE, default 3_3_place_gp)"
 	@echo "lane-abstract            LEF and Liberty of the placed or routed row_lane"
-	@echo "early                    signoff --early on each level"
-	@echo "ci-flow                  row_lane through global placement, with its checks"
+	@echo "early-LEVEL              signoff --early on the global placement of a level"
+	@echo "ci-flow-LEVEL            a level through global placement, with its checks"
 	@echo "signoff                  both levels to GDS, signoff on each, and the own checks"
 	@echo "handoff                  GDS, LEF, Liberty, netlist, SPEF and SDC of the top"
 	@echo "ci                       every CI step (the README's test command)"
@@ -230,29 +230,32 @@ endef
 SCAN_STAGE ?= 3_3_place_gp
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
-# EARLY SIGN-OFF
-# row_lane is judged on its global placement, the database that CI builds, and the
-# top on its synthesized netlist.
-.PHONY: early early-row_lane early-pronghorn_ecc
-early: early-row_lane early-pronghorn_ecc
-
-early-row_lane: gplace-row_lane
-	$(SIGNOFF) run signoff/row_lane.toml --early $(call results,row_lane)/3_3_place_gp.odb --out build/early/row_lane
-
-early-pronghorn_ecc: synth-pronghorn_ecc
-	$(SIGNOFF) run signoff/pronghorn_ecc.toml --early $(call results,pronghorn_ecc)/1_2_yosys.v --out build/early/pronghorn_ecc
-
-# CI FLOW
+# EARLY SIGN-OFF AND CI FLOW
+# Each level is judged on its global placement, the database that CI builds, in every SDC
+# mode. CI builds the top on the placed lane (LANE_SOURCE=3_place).
 CI_MODES := implementation func shift
 
-.PHONY: ci-flow
-ci-flow: gplace-row_lane
-	for mode in $(CI_MODES); do \
-	  CI_DB=$(call results,row_lane)/3_3_place_gp.odb CI_SDC=flow/constraints/row_lane.sdc SDC_MODE=$$mode \
-	  CI_LIBS="$$($(call orfs,row_lane) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
-	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/ci_checks.tcl | tee build/row_lane/ci_checks_$$mode.txt; \
+define ci_rules
+.PHONY: early-$(1) ci-flow-$(1)
+early-$(1): gplace-$(1)
+	$$(SIGNOFF) run signoff/$(1).toml --early $(call results,$(1))/3_3_place_gp.odb --out build/early/$(1)
+
+ci-flow-$(1): gplace-$(1)
+	for mode in $$(CI_MODES); do \
+	  CI_DB=$(call results,$(1))/3_3_place_gp.odb CI_SDC=flow/constraints/$(1).sdc SDC_MODE=$$$$mode \
+	  CI_LIBS="$$$$($$(call orfs,$(1)) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+	    openroad -no_init -exit -threads $$(NUM_CORES) flow/scripts/ci_checks.tcl | tee build/$(1)/ci_checks_$$$$mode.txt; \
 	done
-	$(MAKE) --no-print-directory scan-check-row_lane
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+.PHONY: early ci-flow
+early: $(foreach level,$(LEVELS),early-$(level))
+ci-flow: $(foreach level,$(LEVELS),ci-flow-$(level))
+
+# The lane's scan chains are checked with it.
+ci-flow-row_lane: scan-check-row_lane
 
 # LAYER RC FIT
 # Writes flow/kit/layer_rc_LEVEL.tcl, which is committed, from each routed level on its own.

@@ -47,11 +47,12 @@ every step in ``build/LEVEL/results/asap7/LEVEL/base/``.
    * - ``lane-abstract``
      - ``build/row_lane/abstract/``: LEF and slow, typical and fast Liberty of the routed
        lane (``LANE_SOURCE``, default ``6_final``; CI takes ``3_place``)
-   * - ``early``
-     - ``signoff run --early`` on the lane's global placement and on the top's netlist
-   * - ``ci-flow``
-     - The lane through global placement, then its constraint, macro, supply and scan
-       checks
+   * - ``early-LEVEL``
+     - ``signoff run --early`` on the level's global placement
+   * - ``ci-flow-LEVEL``
+     - The level through global placement, then its constraint, macro and supply checks
+       in each SDC mode, and the lane's scan checks. CI builds the top on the placed lane
+       (``LANE_SOURCE=3_place``)
 
 Kit set-up
 ----------
@@ -597,7 +598,8 @@ Every exception has its reason in a comment right above it in the SDC.
      - Held at 1, OpenSTA would pass no clock through the ICGs and leave the gated
        registers untimed. Free, the reset bypass would put every flop under the reset
        bound, a path that exists in no mode.
-   * - ``set_false_path -from scan_en``
+   * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold`` from
+       ``scan_en``
      - implementation, top
      - ``scan_en`` reaches flops of both clocks and changes only at the tester's pace. It
        is free in the flow only to expose the SI paths to hold repair.

@@ -40,11 +40,11 @@ signoff run signoff/pronghorn_ecc.toml --only lock,design,bench,coverage,mutants
 top_job=$!
 
 # FLOW THROUGH GLOBAL PLACEMENT
-step lane_flow make ci-flow
+step lane_flow make ci-flow-row_lane
 step lane_early make early-row_lane
 step lane_place make place-row_lane lane-abstract LANE_SOURCE=3_place
-step top_synth_early make early-pronghorn_ecc
-step top_gplace make gplace-pronghorn_ecc LANE_SOURCE=3_place
+step top_flow make ci-flow-pronghorn_ecc LANE_SOURCE=3_place
+step top_early make early-pronghorn_ecc LANE_SOURCE=3_place
 step floorplan_check python3 scripts/check_floorplan.py \
   --level build/pronghorn_ecc/results/asap7/pronghorn_ecc/base/3_3_place_gp.odb flow/pronghorn_ecc/config.mk \
   --level build/row_lane/results/asap7/row_lane/base/3_place.odb flow/row_lane/config.mk

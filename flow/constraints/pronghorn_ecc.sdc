@@ -56,8 +56,11 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "implementation"} {
   # scan_en is left free in the flow only to expose the SI paths to hold repair. It reaches
-  # flops of both clocks and changes only at the tester's pace, so it is not timed here.
-  set_false_path -from [get_ports scan_en]
+  # flops of both clocks and changes only at the tester's pace, so it is bounded to one core
+  # period instead of a clocked check.
+  set_max_delay 943 -ignore_clock_latency -from [get_ports scan_en]
+  # scan_en: no hold relation to either clock.
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

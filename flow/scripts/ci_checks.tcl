@@ -44,8 +44,38 @@ read_sdc $::env(CI_SDC)
 # when it finds nothing.
 if {$::env(SDC_MODE) eq "shift"} {
   puts "shift mode: endpoints not checked here"
-} elseif {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-  ::ci::fail "check_setup found unconstrained endpoints, unclocked registers or loops (listed above)"
+} else {
+  if {![check_setup -verbose -no_clock -loops -generated_clocks]} {
+    ::ci::fail "check_setup found unclocked registers, loops or generated clock faults (listed above)"
+  }
+
+  # check_setup also lists endpoints that only an unclocked set_max_delay path reaches (the
+  # reset inputs, and scan_en in the implementation mode). Those count as constrained, as in
+  # sign-off, and every other one fails.
+  with_output_to_variable report { set ::endpoints_clean [check_setup -verbose -unconstrained_endpoints] }
+  set listed 0
+  set expected 0
+  set path_delay_only 0
+  foreach line [split $report "\n"] {
+    if {$line eq ""} continue
+    if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> expected]} continue
+    if {![regexp {^  (\S+)$} $line -> name] || ![llength [set pin [get_pins -quiet $name]]]} {
+      ::ci::fail "check_setup line not understood: $line"
+      continue
+    }
+    incr listed
+    set ends [find_timing_paths -to $pin -path_delay max]
+    if {[llength $ends] && [[lindex $ends 0] is_path_delay]} {
+      incr path_delay_only
+      if {$path_delay_only <= 5} { puts "  $name: timed by set_max_delay alone" }
+    } else {
+      ::ci::fail "unconstrained endpoint $name"
+    }
+  }
+  puts "endpoints timed by set_max_delay alone: $path_delay_only"
+  if {$listed != $expected || ($listed == 0) != $::endpoints_clean} {
+    ::ci::fail "check_setup listed $listed of $expected unconstrained endpoints"
+  }
 }
 
 # MACROS
@@ -103,6 +133,84 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   if {![llength [$net getBTerms]]} { ::ci::fail "supply net [$net getName] has no block pin" }
   if {![llength [$net getSWires]]} { ::ci::fail "supply net [$net getName] has no grid" }
+}
+
+# MACRO SUPPLY PINS ON THE GRID
+# Every supply pin shape of an SRAM or a lane must overlap its own net's grid, a strap or
+# a via on the pin's layer. Standard cells are not legalized yet, so only their nets count.
+proc ::ci::overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+set pin_layers {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    foreach shape [$iterm getGeometries] {
+      dict set pin_layers [[lindex $shape 0] getName] 1
+    }
+  }
+}
+
+set grid_shapes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set name [$net getName]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        set layer [[$sbox getTechLayer] getName]
+        if {[dict exists $pin_layers $layer]} {
+          dict lappend grid_shapes "$name $layer" [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+      lassign [$sbox getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {[dict exists $pin_layers $layer]} {
+          dict lappend grid_shapes "$name $layer" \
+            [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+}
+
+set off_grid 0
+set pin_shapes 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer rect
+      set rect [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      incr pin_shapes
+      set key "[$net getName] [$layer getName]"
+      set reached 0
+      if {[dict exists $grid_shapes $key]} {
+        foreach box [dict get $grid_shapes $key] {
+          if {[::ci::overlaps $box $rect]} { set reached 1; break }
+        }
+      }
+      if {!$reached} {
+        incr off_grid
+        if {$off_grid <= 10} {
+          puts "  [$inst getName]/[[$iterm getMTerm] getName] shape at ([lrange $rect 0 1]) on [$layer getName] does not touch the [$net getName] grid"
+        }
+      }
+    }
+  }
+}
+puts "macro supply pins: $pin_shapes shapes checked"
+if {$off_grid} {
+  ::ci::fail "$off_grid macro supply pin shapes are off the grid"
 }
 
 if {$failures} {
