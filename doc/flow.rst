@@ -703,20 +703,28 @@ again, and the global-route margin is set by the PRE_GLOBAL_ROUTE hook.
 Checks in CI
 ------------
 
-``make ci-flow`` takes the lane through global placement and fails on:
+``make ci-flow-LEVEL`` takes a level through global placement and reads the database in
+each SDC mode (implementation, func and shift). CI runs it on the lane and on the top,
+which it builds on the placed lane. It fails on:
 
 - an endpoint that the implementation or func constraints leave unconstrained, an
-  unclocked register or a loop (``check_setup``),
+  unclocked register or a loop (``check_setup``). An endpoint that only a
+  ``set_max_delay`` from an unclocked input times (the reset inputs, and ``scan_en`` in
+  the implementation mode) counts as constrained, as in sign-off,
 - a pattern in the SDC that matches nothing, in any mode,
 - a macro that is unplaced, outside the core, off the manufacturing grid, in an
   orientation other than R0, R180, MX or MY, or overlapping another,
 - a supply pin of any instance off a net of its kind, and a supply net without block pin
   or grid,
-- the scan check.
+- a supply pin shape of an SRAM or a lane that no strap or via of its net overlaps on the
+  pin's layer,
+- on the lane, the scan check.
 
 In shift mode ``test_mode`` holds every ICG's SE at 1, and OpenSTA then passes no clock
 through the ICG, so the gated registers read as unclocked. The endpoints of that mode are
-left to the ``constrained`` check of ``make early``, whose timer corrects this.
+left to the ``constrained`` check of ``make early-LEVEL``, whose timer corrects this.
+``tests/cases/ci_bad_supply.tcl`` writes copies of a placed top with one supply fault
+each, on which the check must fail.
 
 Trial runs
 ----------
