@@ -282,7 +282,7 @@ rc-fit: $(foreach level,$(LEVELS),rc-fit-$(level))
 # FULL SIGN-OFF
 # Every level from its sources to GDS, then signoff on each and the project's own checks.
 # With make -j2 the lane's sign-off runs while the top is built. Each run records its
-# figures in runs/signoff.csv, which is committed after a release run.
+# figures in runs/signoff.csv, which is committed after a full run whose figures moved.
 .PHONY: signoff signoff-row_lane signoff-pronghorn_ecc
 signoff: signoff-row_lane signoff-pronghorn_ecc
 	bash scripts/signoff_all.sh

@@ -58,7 +58,10 @@ Run r25, without the hook and with the layer RC's cuts at 2.41 times the kit's f
 holds 21,236 um of clock wire on 1,571 nets, 74.9% of it on M2 to M4 (26.1% on M2, 28.1% on
 M3). Its balance at global route added 715 delay buffers against r20's 331, and the
 registers spread to 114.4 ps of core_clk skew. The estimate reads the leaf nets' via stacks
-slower than the routed tree does, which is the likely cause, but it was not traced.
+slower than the routed tree does, which is the likely cause, but it was not traced. Run r28
+holds 21,143 um on 2,157 nets, 76.0% on M2 to M4. Its balance at global route raised the
+core_clk target to 575.6 ps against a mean of 466.1 ps and added 1,021 delay buffers, and
+the registers spread to 57.3 ps.
 
 We chose a layer range
 over a non-default rule for these reasons:

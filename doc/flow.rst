@@ -692,7 +692,10 @@ them, gives them back within 2 ps against sign-off, so they stand. The top's mar
 the same way on r20 (108, 77 and 83 ps) did not hold: r25, built with them, came out at
 -60.6 ps setup. The top's figures above are r25's, read against its routed database before
 the ECO stage, which was the reading at hand first. Sign-off's reading of r25 is 151.4, 119.3
-and 174.4 ps, so the settings are up to 8 ps above it.
+and 174.4 ps, so the settings are up to 8 ps above it. On r28, built with these settings,
+sign-off reads a mean of +113.7 ps at placement and +109.7 ps after the tree, and at global
+route a worst of +196.1 ps (mean +88.7). The global-route margin is 14.1 ps short there,
+inside the 25 ps that the slack correlation allows.
 
 The top's global-route margin is large for a figure that the correlation notes show. The
 readers' high-fanout select nets carry the same capacitance at global route as extracted,

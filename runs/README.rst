@@ -368,3 +368,14 @@ figures.
      - 0
      - 0
      - 6,043.3 (ORFS at global route)
+   * - r28
+     - aa3f1b2
+     - both
+     - GDS; lane SIGNOFF PASS, top SIGNOFF FAIL under the old list and OPEN under the list
+       keyed on its items (setup, slew) (r28_top_ci.rst)
+     - -12.4 (top), +15.6 (lane)
+     - -12.4 (top, 1 endpoint)
+     - +7.8 (top), +13.1 (lane)
+     - 0
+     - 0
+     - 5,921.7 (top), 1,141.2 (lane)
