@@ -186,8 +186,8 @@ codeword of its geometry, whichever comes first.
   configuration beat when it sees ``host_restart``.
 
 ``host_tready`` is 0 during reset (see below) and while the next beat would start a page
-and the page buffer next in turn is not free, even if the other one is. It does not depend on ``host_tvalid``, ``host_tuser`` or
-``host_tdata`` in the same cycle.
+and the page buffer next in turn is not free, even if the other one is. It does not
+depend on ``host_tvalid``, ``host_tuser`` or ``host_tdata`` in the same cycle.
 
 Page buffers and encoding
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,8 +196,8 @@ Two page buffers are filled in turn. A complete page is encoded codeword by code
 order, once the other page has finished encoding. ``host_encoding`` is 1 from the cycle
 after encoding of a page starts to the cycle in which its last codeword is encoded, and
 is 0 when no page is being encoded. With no page being encoded, it rises in cycle *n* + 3
-for a page whose last beat is accepted in cycle *n*. A buffer is free again when both channels have read
-all of its codewords into their output FIFOs. With both channels always ready, the sustained host rate is set by
+for a page whose last beat is accepted in cycle *n*. A buffer is free again when both
+channels have read all of its codewords into their output FIFOs. With both channels always ready, the sustained host rate is set by
 the channels, and the encoder needs at most 768 / ``ROW_LANES`` core cycles of
 ``host_encoding`` for each codeword (192 at four lanes).
 
